@@ -1,0 +1,28 @@
+// ============================================================================
+// reset_sync.sv  Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // test mode holds the reset inactive so that scan shift and capture see no reset
+  assign reset_n_out = second_stage | test_mode;
+
+endmodule
