@@ -51,26 +51,68 @@ have a typical view only.
 ----------
 
 ``rst_sample_n`` and ``rst_reg_n`` are active low and asserted
-asynchronously. Each is released through a two-stage synchronizer in its own
-domain (``reset_sync``). The logic behind it uses a synchronous reset, taken
-from a registered copy of the synchronizer output, because the kit's scan
-flops have no asynchronous reset. Only control state, counters and valid
-bits are reset. A clock must run for at least four cycles of its domain
-while its reset is low.
+asynchronously. Each is released through a two-stage synchronizer in its
+own domain (``reset_sync``), whose output is registered once more to give
+the domain's reset, synchronous and active high. The logic behind it resets
+synchronously, because the kit's scan flops have no asynchronous reset.
+Only control state, counters and valid bits are reset. A clock must run for
+at least four cycles of its domain while its reset is low, which holds the
+registered reset high for at least six cycles.
 
-Every clock-gate enable is forced on by the registered reset of its domain,
-so that every gated register sees at least two edges in reset.
+Every clock-gate enable is the OR of its own register and the registered
+reset of its domain, so every gated register sees an edge in every cycle
+of a reset.
 
 A reset of one domain alone leaves the other domain running.
 
-* Sample-domain reset: both loops stop, every valid is cleared, the adapted
-  state is lost, and ADC samples are dropped until the reset ends. The
-  configuration registers of the sample domain return to their reset values.
-  The register port stays live. Section 4.6 gives the outcome of each access.
-* Register-domain reset: streaming is not disturbed and the sample domain
-  keeps its configuration. An access in flight at that moment either
-  completes in the sample domain or is dropped whole. It is never executed
-  twice.
+* Sample-domain reset: both loops stop, every valid is cleared, the
+  controller returns to idle without a store and its flags are cleared, and
+  ADC samples are dropped until the reset ends. The configuration
+  registers, ``STATUS`` and ``TAPSET_CMD`` return to their reset values.
+  The tap-set memories, the interpolator tables, the staging word and the
+  table holding register keep their contents. A read starts after the
+  reset as after any idle time. The register port stays live.
+* Register-domain reset: ``SCRATCH`` and the port are reset and
+  ``reg_ack`` stays low. Streaming is not disturbed, and the sample domain
+  keeps its configuration.
+
+An access that reaches the sample domain is executed at most once, and
+never after a sample-domain reset that began before the sample side took
+it. The crossing enforces this by edges, because a reset of four sample
+cycles can fall entirely between two register-clock edges (section 4.6).
+The outcome at each point of a reset is given below.
+
+.. table:: Register access against a reset of one domain
+
+   ===============================================  =============================================
+   Case                                             Outcome
+   ===============================================  =============================================
+   sample-domain access starts while the register   ``reg_error`` at once, nothing sent
+   side sees the sample domain in reset
+   sample reset begins while the access waits in    ``reg_error`` at once; the access is executed
+   the crossing, and the register side sees it      once if the sample side took it before the
+                                                    reset, else not at all
+   sample reset begins and ends unseen by the       the sample side answers the request, which
+   register side while the access waits             it has not seen low since its reset, with
+                                                    an error and no action; the port gives
+                                                    ``reg_error``; taken before the reset, the
+                                                    access is executed once
+   sample reset while the access releases           the access has completed normally
+   sample-domain access starts in the first three   ``reg_error`` or executed, as the register
+   ``clk_reg`` cycles after the sample reset ends   side sees the reset
+   register reset while an access waits             the port's answer is lost; the sample side
+                                                    completes the access if it took it, else
+                                                    never sees it
+   access in the first cycle after a register       ``ID``, ``SCRATCH``, ``PORT_STATUS`` at once;
+   reset ends                                       sample-domain access waits for the hold-off
+   ===============================================  =============================================
+
+After an early ``reg_error`` in the second row, the channel stays busy
+until the sample side's own answer has risen and fallen, and sample-domain
+accesses answer with ``reg_error`` meanwhile. A write cut off by a reset
+after it was executed is not repeated. Its effect on a configuration
+register is undone by the reset itself, and a table or tap-set write is
+whole.
 
 2.3 Modes
 ---------
@@ -161,145 +203,860 @@ that the reference model follows.
 4.2 Timing recovery
 -------------------
 
-Each reader has one ``timing_recovery`` unit. While its ``run`` input is
-low the unit is frozen: its history is not written, its accumulator holds
-its initial state and its output valids are low. ``run`` rises in the cycle
-in which the tap set's gains are in place (section 4.5). Let *s* be the
-first cycle with ``run`` high. The ADC words captured in cycles *s*, *s+1*,
-... give the sample stream x[0], x[1], ..., with x[2m] = word(s+m)[5:0] and
-x[2m+1] = word(s+m)[11:6].
+Each reader has one ``timing_recovery`` unit. It captures the reader's ADC
+word in every cycle, keeps the last 16 samples in a history, and issues up
+to two symbol positions per cycle from its phase accumulator to two
+interpolator lanes. Each lane reads six coefficients from its own table at
+the symbol's phase and interpolates the symbol from six samples. A slicer, a
+Mueller-Muller phase detector and a proportional-integral loop filter close
+the loop back onto the accumulator.
 
-**Symbols and positions.** Symbol *k* has the position p_k = i_k + f_k /
-65536, with integer part i_k and a 16-bit fraction f_k. Its window is the six
-samples x[i_k-2] to x[i_k+3], and its phase is f_k[15:9]. The first symbol of
-a run has i_0 = 2 and f_0 = 0. Each symbol steps by one sample plus the
-frequency term:
-
-.. code-block:: text
-
-   d        = freq >>> 4                        16-bit step fraction, signed
-   sum      = f_k + d                           17 bits, signed
-   carry    = -1 if sum < 0, +1 if sum >= 65536, else 0
-   f_(k+1)  = sum - 65536 * carry
-   i_(k+1)  = i_k + 1 + carry
-
-``freq`` is the integral register, 20 bits signed, in units of 2^-20 sample
-per symbol. A forward carry skips a sample. A backward carry reuses one.
-
-**Issue.** The accumulator register in cycle *c*, A(c), holds up to two
-symbols: the lane 0 symbol and the lane 1 symbol, in stream order. It is
-computed in cycle *c-1*. A symbol may be issued into A(c) only when its
-whole window has been captured by cycle *c*, that is when
-i_k + 3 <= 2(c - s) + 1. Lane 1 is issued only if lane 0 is. So in
-steady state two symbols issue per cycle, and a forward carry leaves lane 1
-empty for one cycle. The first symbol of a run is in A(s+2).
-
-The lag is the number of captured samples that lie beyond the next
-symbol's window, ``lag = 2(c - s) + 1 - (i_next + 3)``, counted for A(c). If
-the lag would exceed 8 (the history holds 16 samples) the sticky overflow
-status of that reader is set and the accumulator restarts: the next symbol
-is placed at i_next = 2(c - s) + 1 - 3 with f = 0, and freq takes the
-nominal frequency. Nothing else in the loop is cleared by the restart.
-
-**Phase correction.** Once per cycle, after the issue into A(c), the
-fraction of the next symbol is moved by the proportional term ``prop``:
+**Runs.** ``run`` rises in the cycle in which the tap set's gains are in
+place (section 4.5). A run starts in cycle *s* when ``run`` is high in *s*
+and was low in *s-1*, and ends at the first later cycle *r* with ``run``
+low. The words captured in cycles *s+1*, *s+2*, ... give the sample stream
+of the run:
 
 .. code-block:: text
 
-   sum      = f_next + prop                     with carry as above
-   f_next   = sum - 65536 * carry
-   i_next   = i_next + carry
+   x[2m]    = word(s+1+m)[5:0]
+   x[2m+1]  = word(s+1+m)[11:6]
+   n(c)     = 2(c - s)                      samples of the run captured by cycle c
 
-**Interpolator.** Each lane reads its own 128 x 64 table at the symbol's
-phase. The word holds six 10-bit signed coefficients, c_j = word[10j+9:10j]
-for j = 0 to 5. Bits [63:60] are stored but not used.
+Every run starts as the first one did: the accumulator, the previous symbol
+of the phase detector and the history start afresh, and freq takes the
+nominal frequency. When a run ends no further symbol is issued. Symbols
+already issued are interpolated and leave at their normal time, but their
+errors no longer reach the loop filter. While ``reset`` is high, ``run``
+counts as low and the symbols in flight are dropped: every valid is low in
+the cycle after a cycle with ``reset`` high.
+
+**Positions.** A symbol position p = 65536 i + f is counted in units of
+2^-16 sample, with the integer part i = p >>> 16 and the fraction f =
+p[15:0]. The symbol's window is the six samples x[i-2] to x[i+3], and its
+phase, the table address, is f[15:9]. Each symbol steps from the previous
+one by one sample plus d = freq >>> 4, where ``freq`` is the integral
+register of the loop filter, 20 bits signed in units of 2^-20 sample per
+symbol. A step that carries into i skips a sample, and one that borrows
+reuses a sample. The first symbol of a run is at p = 2 * 65536.
+
+**Accumulator.** The accumulator register in cycle *c*, A(c), holds up to
+two symbols, lane 0 and lane 1 in stream order, and lane 1 is never issued
+without lane 0. Besides A it keeps the position P of the next symbol not yet
+issued, and it reads the kick K and freq F from the loop filter registers.
+In every cycle *c* the values for cycle *c+1* are computed as follows, from
+the values of P, K and F in cycle *c*:
 
 .. code-block:: text
 
-   y = sat8(round6(sum over j = 0..5 of c_j * x[i_k - 2 + j]))
+   if run is low in c:
+       A(c+1) = empty                      P and F unused until the next start
+   else if c = s:
+       A(c+1) = empty
+       P      = 2 * 65536
+       F      = nominal_freq
+   else:
+       d      = F >>> 4
+       Q      = P + K                      proportional kick, once per cycle
+       R      = Q + 65536 + d
+       T      = R + 65536 + d
+       lag    = n(c+1) - 4 - (Q >>> 16)    samples captured beyond the window of Q
+       if lag > 10:
+           A(c+1)   = empty                restart on overflow
+           overflow = 1 in cycle c+1
+           P        = (n(c+1) - 4) * 65536
+           F        = nominal_freq
+       else:
+           lane 0 of A(c+1) = Q   if (Q >>> 16) + 4 <= n(c+1)
+           lane 1 of A(c+1) = R   if lane 0 is issued and (R >>> 16) + 4 <= n(c+1)
+           P = T if both lanes are issued, R if only lane 0, else Q
+
+``nominal_freq`` is the input's value in cycle *c* (``TR_A_FREQ`` or
+``TR_B_FREQ``, 20972 for 2% oversampling by default). The overflow output is
+low in every other cycle. A symbol is thus issued once its whole window has
+been captured, and in steady state two symbols issue per cycle, with lane 1
+empty in a cycle where the window runs ahead of the samples. The first
+symbol of a run is lane 0 of A(s+3). The history holds the samples
+x[n(c+1)-16] to x[n(c+1)-1] for the symbols of A(c+1), so a window is lost
+when the lag exceeds 10. The restart then sets the overflow pulse, from
+which the reader's sticky overflow status is set, and places the next symbol
+so that it is issued in the following cycle. The restart changes nothing in
+the loop besides P, F and A(c+1). The kick, the pipeline and the previous
+symbol of the phase detector carry on.
+
+**Interpolator.** Lane 0 reads table 0 and lane 1 reads table 1, each a 128
+x 64 word table addressed by the symbol's phase. The word holds six 10-bit
+signed coefficients, c_j = word[10j+9:10j] for j = 0 to 5. Bits [63:60] are
+stored but not used.
+
+.. code-block:: text
+
+   y = sat8(round6(sum over j = 0..5 of c_j * x[i - 2 + j]))
 
 Unity gain is a coefficient of 256, and y then carries two fraction bits
 beyond the ADC's 6 bits.
 
-**Slicer and phase detector.** With the threshold T (``TR_SLICER``),
-a_k = +1 if y_k > T, -1 if y_k < -T, else 0. The Mueller-Muller error of
-symbol *k* is e_k = y_k a_(k-1) - y_(k-1) a_k, where *k-1* is the previous
-symbol of the same run in stream order (lane 1 of an earlier cycle or lane 0
-of the same cycle). The first symbol of a run gives e = 0.
+**Slicer and phase detector.** With the threshold T (``slicer_threshold``,
+unsigned, from ``TR_SLICER``), a_k = +1 if y_k > T, -1 if y_k < -T, else 0.
+The Mueller-Muller error of symbol *k* is e_k = y_k a_(k-1) - y_(k-1) a_k,
+where *k-1* is the previous symbol of the same run in stream order (lane 1
+of an earlier cycle or lane 0 of the same cycle). The first symbol of a run
+gives e = 0. A restart on overflow does not break the chain of symbols.
+e_sum(c) is the sum of e_k over the symbols of A(c), and zero if A(c) is
+empty.
 
-**Loop filter.** e_sum(c) is the sum of e_k over the symbols of A(c), zero
-if none. With the gains kp and ki of the current phase of the read
-(acquisition or tracking):
+**Loop filter.** The loop filter registers are computed in cycle *t* for
+cycle *t+1* from the errors of A(t-5):
 
 .. code-block:: text
 
-   prop     = (e_sum * 64) >>> kp                 applied in the computation of A(c+7)
-   freq     = sat20(freq + ((e_sum * 16) >>> ki)) written at the edge that starts
-                                                  cycle c+6, used for A(c+7) onward
+   e      = e_sum(t-5)  if run is high in every cycle from t-6 to t, else 0
+   kp, ki = kp_acq, ki_acq  if acquire is high in t, else kp_trk, ki_trk
+   K      = (e * 64) >>> kp
+   F      = sat20(F + ((e * 16) >>> ki))   unless the accumulator sets F in t
 
-So A(c+7) is the first accumulator value that includes the error of the
-symbols in A(c), which leaves one cycle of the 8-cycle loop limit unused.
-At the start of a run freq holds the nominal frequency (``TR_A_FREQ`` or
-``TR_B_FREQ``, 20972 for 2% oversampling by default).
+The gains come from ``gains`` = {ki_trk, kp_trk, ki_acq, kp_acq}, 4 bits
+each and unsigned. ``gains`` and ``slicer_threshold`` must be stable while
+``run`` is high, and ``acquire`` is read in cycle *t*. The kick from the symbols of A(c) is
+therefore applied in cycle c+6 to the next symbol, which is lane 0 of A(c+7)
+if that is issued, and freq includes their error from that cycle on. A(c+7)
+is the first accumulator value that includes the error of A(c), which leaves
+one cycle of the 8-cycle loop limit unused.
 
-**Output.** The interpolated samples of A(c) leave the unit in cycle c+4,
-as ``y0``, ``y1`` and ``y_valid[1:0]``. ``y_valid[1]`` is never high without
-``y_valid[0]``.
+**Output.** The interpolated samples of A(c) leave the unit in cycle c+4 as
+``y0`` and ``y1`` with ``y_valid[1:0]``, and ``y_valid[1]`` is never high
+without ``y_valid[0]``. A lane's output holds its last value in cycles in
+which its valid is low, and is unknown after a reset until its first valid
+sample.
+
+**Table access.** A table access with ``table_en`` high in cycle *t* writes
+``table_wdata`` at ``table_addr`` of the table that ``table_lane`` selects,
+or reads that word onto ``table_rdata`` in cycle *t+1*, where it stays until
+that table is read again or another access starts. ``table_en`` may be high
+only in a cycle with ``run`` low in that cycle and the one before, because
+the last symbols of a run still read the tables in the cycle after it ends.
+
+**Unit clock.** The unit's clock must give the edge that ends every cycle
+from *s* to *r+4*, every cycle with ``table_en`` high and every cycle with
+``reset`` high. Any other edge may be stopped.
 
 4.3 Aligner
 -----------
 
-(rules to be written with the aligner RTL)
+The aligner has one side per reader and a common part. A side holds the
+reader's input register, a skip counter, the packing word, the elastic
+buffer (``buffer_ram``, 64 words of eight samples, u_buffer_a or
+u_buffer_b) and a read ring of four words. Side A runs on ``clk_a`` and
+side B on ``clk_b``. Side B also holds the fractional-delay filter and its
+LMS. The common part on ``clk`` issues the pairs, controls the slip and
+drives the outputs. All three clocks are gated copies of clk_sample.
+
+Every input except ``mode`` and ``offset`` is registered at the unit's
+boundary. In this section run(c), drain(c), fd_adapt(c), fd_mu(c) and the
+samples and valids of each reader denote these registers, which hold in
+cycle *c* the port values of cycle *c-1*. Sample positions count modulo
+1024, word counts modulo 128 and ring indices modulo 32. Every rule below
+gives the value of a register in cycle *c+1* from values in cycle *c*.
+
+**Reads.** The unit is active in cycle *c* when run(c) or the drain flag
+D(c) is high. In an inactive cycle no word is written, fetched or issued,
+and the unit is cleared at its end to the values below, taking ``mode`` and
+``offset`` from the ports in that cycle. A read therefore uses the mode and
+offset present in the first cycle in which the ``run`` port is high. Two
+reads must be separated by at least one inactive cycle. Mode 3 acts as
+mode 0. ``reset`` clears the unit in the same way, and also clears D and
+the input registers of ``run``, ``drain``, ``fd_adapt`` and the valids.
+
+The cleared state is listed below. Position 0 of each side is the first
+sample of that reader that is not skipped.
+
+.. table:: Aligner state at the start of a read
+
+   ====================================  ===========================================
+   State                                 Value
+   ====================================  ===========================================
+   skip_A                                -offset in mode 0 with offset < 0, else 0
+   skip_B                                offset in mode 0 with offset > 0, else 0
+   fill, W, F, tail, held, avail, pos    0 on both sides, no fetch in flight
+   taps h_0, h_1, h_2, h_3               0, 16384, 0, 0
+   x_prev                                0
+   P, S, started, U_A, U_B               0, and no pair in flight
+   ====================================  ===========================================
+
+**Write side.** Each side packs the samples that it keeps into the packing
+word, lane *fill* upwards, and writes the word to its buffer when it is
+full. The samples of a cycle are taken in stream order, y0 before y1. In
+every active cycle *c*:
+
+.. code-block:: text
+
+   n      = 0 if D(c), else the number of valid samples (0, 1 or 2)
+   k      = min(skip, n)                 the first k samples are dropped
+   skip   = skip - k
+   m      = fill + n - k                 kept samples go to lanes fill .. m-1
+   if m >= 8:                            full word, a ninth sample goes to lane 0
+       write word W, lanes 0..7
+       fill = m - 8
+   else if D(c) and m > 0:               partial word, write mask on lanes 0..m-1
+       write word W, lanes 0..m-1
+       fill = 0
+       tail = m                          only if the word is written
+   else:
+       fill = m
+
+A word is written to buffer address W mod 64 at the edge that ends cycle
+*c*, and W then increments. If W - F >= 64 in cycle *c*, the slot still
+holds a word that has not been fetched: the new word is dropped instead, W
+holds, its samples are lost, and the reader's overflow pulse is high in
+cycle *c+1*.
+
+**Fetch and ring.** A side fetches its words in order into a ring of 32
+samples, in which the sample at position *p* is ring[p mod 32]. ``held``
+counts the ring words in use and in flight. In every active cycle *c*:
+
+.. code-block:: text
+
+   fetch  = (W != F) and held < 4
+   lanes  = tail if tail != 0 and F = W - 1, else 8
+   F      = F + fetch
+   held   = held + fetch - release       release from the pair issue below
+
+A word fetched in cycle *c* is read from the buffer at the edge that ends
+cycle *c*, which returns the old word if the write side writes that slot at
+the same edge. It is written into ring samples 8 (F mod 4) to 8 (F mod 4)
++ 7 at the edge that ends cycle *c+1*, and from cycle *c+2* on ``avail``
+includes its *lanes* samples:
+
+.. code-block:: text
+
+   avail(c+1) = avail(c) + (lanes of the word fetched in cycle c-1) - pop(c)
+
+A side has ended in cycle *c* when D(c) is high, fill = 0, W = F and no
+word was fetched in cycle *c-1*. Its whole stream is then in the ring.
+
+**Pair issue.** Each cycle the common part decides from the two sides'
+``avail`` whether a pair leaves. Reader A needs two samples for a pair and
+reader B four, the two of the pair and two more for the filter. In every
+active cycle *c*:
+
+.. code-block:: text
+
+   LA     = 2 if avail_A >= 2, else avail_A if A has ended, else 0
+   LB     = 2 if avail_B >= 4, else min(2, avail_B) if B has ended, else 0
+   L      = min(LA, LB) in mode 0, LA in mode 1, LB in mode 2
+   issue  = L > 0
+   pop_A  = L if issue, else 0
+   pop_B  = pop_A + P if issue and D(c) is low, else pop_A
+   release = issue and (pos mod 8) + pop >= 8, for each side
+   pos    = pos + pop
+
+A pair issued in cycle *v* holds reader A's samples at positions pos_A
+and pos_A + 1 and reader B's filter window x_0 to x_4 (x_0 = x_prev,
+x_i = ring_B[pos_B + i - 1] for i = 1 to 4). Window samples x_i with
+i - 1 >= avail_B are taken as zero. With L = 1 only lane 0 is valid. After a
+pair with pop_B > 0, x_prev = x_(pop_B). Before the drain L is 0 or 2 in
+every mode.
+
+**Fractional-delay filter.** The filter output for a pair issued in cycle
+*v* uses the taps held in cycle *v+1*. Taps are 16 bits signed with 16384 as
+unity, and a product uses the upper 12 bits of a tap:
+
+.. code-block:: text
+
+   f_l    = sat8(round10(sum over j = 0..3 of (h_j >>> 4) * x_(j+l)))     l = 0, 1
+
+With unity on h_1 and zero elsewhere, f_0 and f_1 are B's samples at
+positions pos_B and pos_B + 1 unchanged. Reader A's sample *n* is thus
+paired with reader B's sample *n + offset*, the one that h_1 weights.
+
+**LMS.** Reader A is the reference. For the pair issued in cycle *v*, the
+error signs are formed in cycle *v+3* and the taps updated in cycle *v+4*:
+
+.. code-block:: text
+
+   s_l    = sign(a_l - f_l)                  in {-1, 0, +1}, s_1 = 0 when L = 1
+   t_j    = s_0 * x_j + s_1 * x_(j+1)        j = 0..3, 10 bits
+   h_j    = sat16(h_j + ((t_j * 64) >>> fd_mu(v+4)))
+
+The update is made only if fd_adapt(v+4) is high, the mode is 0 and
+D(v+4) is low, and it is held from cycle *v+5* on, so the pair issued in
+cycle *v+4* is the first to use it. Updates of successive pairs accumulate
+in issue order.
+
+**Slip.** The taps estimate the delay of reader B against reader A. It
+has crossed half a sample forwards when h_2 > h_1 and backwards when h_0 >
+h_1. The common part holds a pending slip P and a shift S, each in {-1, 0,
++1}. In every active cycle *c*:
+
+.. code-block:: text
+
+   if D(c) is high:
+       P = 0, S = 0
+   else if P = 0 and S = 0:
+       P = +1 if mode is 0 and h_2 > h_1, else -1 if mode is 0 and h_0 > h_1, else 0
+       S = 0
+   else if P != 0 and issue:                 the issued pair carries the slip
+       S = P, P = 0
+   else:
+       S = 0                                 P holds
+
+The pair that carries a slip still uses the old taps and its own window.
+Its pop_B of 2 + P moves the next window by one sample, and at the edge
+that ends cycle *c+1* the taps shift by one position, after any LMS update
+of that edge:
+
+.. code-block:: text
+
+   S = +1:   (h_0, h_1, h_2, h_3) = (h_1, h_2, h_3, 0)
+   S = -1:   (h_0, h_1, h_2, h_3) = (0, h_0, h_1, h_2)
+
+An LMS update that lands after a slip is added to the shifted taps as it
+stands.
+
+**Outputs.** The pair issued in cycle *v* is presented in cycle *v+4*.
+``pair_valid`` is 11 for L = 2 and 01 for L = 1, and 00 in every cycle
+without a pair. ``pa0``, ``pa1``, ``pb0`` and ``pb1`` hold a_0, a_1, f_0
+and f_1. Lane 1 values are 0 with L = 1, reader B's values are 0 in mode
+1 and reader A's are 0 in mode 2. The four outputs hold their last value
+in cycles without a pair.
+
+**Drain and empty.** D rises in the cycle after drain(c) is high. From
+then on the samples of both readers are ignored, and in the first cycle
+with D high each write side writes its partial word as given above. Pairs
+then issue from what remains, and the last pair of an odd count has L
+= 1. Samples of one reader that find no partner in the other are dropped.
+LMS updates and slips are frozen from the first cycle with D high.
+
+.. code-block:: text
+
+   done_X    = X has ended and avail_X = 0
+   no_more   = done_A or done_B in mode 0, done_A in mode 1, done_B in mode 2
+   finished  = D(c) and no_more and no pair issued in cycles c-4 to c-1
+   empty(c+1) = not active(c) or finished
+   D(c+1)     = drain(c) or (D(c) and (run(c) or not finished))
+
+So ``empty`` rises two cycles after the last pair is presented. The
+``run`` port must still be high in the cycle of the ``drain`` pulse and may
+fall in any later cycle. If ``run`` falls with D low, the read is abandoned
+and everything held is dropped. ``drain`` must come in or after the cycle
+of the last valid sample of the read, since later samples are ignored.
+
+**Status.** The status pulses are registered and last one cycle.
+
+.. table:: Aligner status bits
+
+   ======  ===================  ================================================
+   Bit     Name                 High in cycle c+1 when, in cycle c
+   ======  ===================  ================================================
+   4       A overflow           side A dropped a word
+   3       A underflow          U_A = 7 and side A holds the pairs back
+   2       B overflow           side B dropped a word
+   1       B underflow          U_B = 7 and side B holds the pairs back
+   0       slip                 a pair carried a slip (S(c+1) != 0)
+   ======  ===================  ================================================
+
+A side holds the pairs back in cycle *c* when the mode is 0, D(c) is low,
+a pair has issued since the read started (``started``), the side cannot
+supply (avail_A < 2 or avail_B < 4), the other side can, and the other
+reader has a valid sample in its input register. U_X counts such cycles in
+a row, saturating at 8, and returns to 0 in any other cycle. An underflow
+thus reports a reader whose stream stopped for eight cycles while the other
+kept streaming. A stream that is merely the later of the two holds the
+pairs back for one cycle at most.
+
+**Single-reader fallback.** In mode 1 the pairs are paced by side A alone
+and side B is not used. In mode 2 they are paced by side B, whose filter
+keeps its unity taps, and side A is not used. No sample is skipped, the
+taps are not adapted, no slip is made and the unused side reports no
+status. The unused side's clock may be gated for the whole read. It must
+run in at least one inactive cycle before a read that uses it, so that the
+side starts cleared.
+
+**Offset range.** The leading reader holds the offset in its buffer, plus
+what it receives while the lagging reader fills a packing word (up to 8
+samples), while that word is written, fetched and used (4 cycles, 8
+samples) and while the filter's look-ahead of three samples arrives, plus
+the drift between the two loops over a sector. A buffer holds 512 samples
+and its ring 24 beyond the word being read. So the magnitude of the offset
+plus the drift must stay within 512 + 24 - 8 - 8 - 3 = 517 samples. With a drift allowance of 64
+samples the largest offset is 453 in either direction. The bound is
+slightly conservative, because the packing word adds room and the inputs
+average 1.96 samples per cycle.
+
+The registers that hold a pair issued in cycle *v* are listed below.
+
+.. table:: Aligner pipeline
+
+   =====  =====================================  ====================================
+   Cycle  Side B (clk_b)                         Side A and common part
+   =====  =====================================  ====================================
+   v+1    window x_0..x_4                        a_0, a_1, L
+   v+2    filter products                        a_0, a_1, L
+   v+3    f_0, f_1, window                       a_0, a_1, L
+   v+4    LMS terms t_0..t_3                     ``pa0`` .. ``pb1``, ``pair_valid``
+   v+5    taps                                   
+   =====  =====================================  ====================================
 
 4.4 Equalizer
 -------------
 
-Each output lane sums TAPS_PER_READER products from each reader's aligned
-stream. Pair *p* holds the aligned samples a[2p], a[2p+1], b[2p] and b[2p+1];
-lane 0 gives output 2p and lane 1 output 2p+1. Taps are 14 bits signed with
-4096 as unity; a product uses the upper 12 bits of a tap.
+The equalizer has one half for each reader and an output stage. A half
+holds the reader's sample history, its tap vector, the products, a partial
+sum for each lane and the LMS update of its taps. Half A runs on ``clk_a``
+and half B on ``clk_b``. The output stage, on ``clk_out``, adds the two
+partial sums, rounds and saturates them, drives the detector port and
+forms the error signs that return to both halves. All three clocks are
+gated copies of clk_sample.
+
+**Pairs.** A pair is presented in cycle *u* when ``pair_valid[0]`` is high
+in that cycle. Pair *p* holds a[2p] on ``pa0``, a[2p+1] on ``pa1``, b[2p]
+on ``pb0`` and b[2p+1] on ``pb1``. Lane 1 is valid when ``pair_valid`` is
+11. With ``pair_valid`` = 01 (an odd last sample) a[2p+1] and b[2p+1] are
+taken as zero, whatever ``pa1`` and ``pb1`` hold, and ``pair_valid`` = 10 is
+no pair. A pair presented while ``reset`` is high is dropped. With
+``reset`` high in cycle *r*, no pair presented in cycle *r* or earlier gives
+an output after cycle *r* or updates a tap.
+
+**Filter.** Each reader's history holds the samples of the pairs presented
+so far, shifted by two samples for every pair and by none in other cycles.
+It is not reset. T is TAPS_PER_READER. Taps are 14 bits signed with 4096 as
+unity, and a product uses the upper 12 bits of a tap. Lane 0 gives output
+2p and lane 1 output 2p+1:
 
 .. code-block:: text
 
    S_l  = sum over j = 0..T-1 of (wa[j] >>> 2) * a[2p+l-j] + (wb[j] >>> 2) * b[2p+l-j]
    z_l  = sat8(round10(S_l))
 
-**Adaptation.** With the decision level L (``EQ_LEVEL``), the decision is
-+L if z > L >>> 1, -L if z < -(L >>> 1), else 0, and s_l = sign(z_l -
-decision) in {-1, 0, +1}, with s_1 = 0 when lane 1 is not valid. Each valid
-pair updates every tap once, with the step mu of the current phase of the
-read:
+The products of a pair presented in cycle *u* use the taps held in cycle
+*u+2*, and its outputs are on ``det_data`` in cycle *u+6*, with ``z_0`` in
+bits [7:0] and ``z_1`` in bits [15:8].
+
+**Fill counter.** The history is not reset, so the first pairs of a read
+are held off. The pairs presented from the first cycle with ``reset`` low,
+or from the cycle of the last load of either reader if that is later, are
+numbered n = 0, 1, 2, and so on. A pair presented in the cycle of a load
+is number 0. Pairs with n < F, where F = floor(T/2), enter the history but
+give no output and no update. Pair F is the first whose outputs depend only
+on samples of the current read.
+
+**Output.** For a pair with n >= F, ``det_valid`` is 01 or 11 in cycle u+6,
+following the pair's ``pair_valid``. In every other cycle ``det_valid`` is
+00. ``det_data`` changes only in cycles with ``det_valid`` other than 00,
+and holds its value otherwise. With ``det_valid`` = 01, bits [15:8] hold
+lane 1 computed with the zero sample. After a reset ``det_data`` is
+undefined until the first output.
+
+**Adaptation.** A pair's update uses ``level``, ``adapt``, ``acquire``,
+``mu_a`` and ``mu_b`` as they are in cycle u+6, the cycle in which its
+outputs are on ``det_data``. With the decision level L (``level``, 7 bits
+unsigned):
 
 .. code-block:: text
 
-   wa[j] = sat14(wa[j] + ((s_0 * a[2p-j] + s_1 * a[2p+1-j]) >>> mu))
-   wb[j] = sat14(wb[j] + ((s_0 * b[2p-j] + s_1 * b[2p+1-j]) >>> mu))
+   d_l  = +L if z_l > (L >> 1), -L if z_l < -(L >> 1), else 0
+   s_l  = sign(d_l - z_l)                              in {-1, 0, +1}
+   mu   = acquire ? mu_x[3:0] : mu_x[7:4]              mu_a for reader A, mu_b for B
 
-The history behind a pair holds only samples of the current read: samples
-before the first pair of a read count as zero.
+s_1 is 0 when lane 1 is not valid. A pair with n >= F updates every tap of
+both readers once if ``adapt`` is high:
+
+.. code-block:: text
+
+   wa[j] = sat14(wa[j] + ((s_0 * a[2p-j] + s_1 * a[2p+1-j]) >>> mu_a))
+   wb[j] = sat14(wb[j] + ((s_0 * b[2p-j] + s_1 * b[2p+1-j]) >>> mu_b))
+
+The updated taps are held from cycle u+10 on, so they are first used by the
+products of the pair presented in cycle u+8. The updates of successive
+pairs accumulate in presentation order.
+
+**Load.** A reader's taps are loaded by a one-cycle pulse on ``load_a`` or
+``load_b`` in cycle *t*. The tap word must be on ``load_taps`` in cycle
+t+1, and the taps hold it from cycle t+2 on, so the pair presented in
+cycle *t* is the first to use it. A load of either reader also drops, in
+both halves, the update of every pair presented before cycle *t* that
+would be held from cycle t+2 or later. The taps are undefined after a
+reset until they are loaded, so a load must come before the first pair of
+a read.
+
+**Busy.** ``busy`` is high in cycle *c* when a pair was presented in one of
+cycles c-9 to c-1 and has not been dropped by a reset. When ``busy`` is
+low, ``taps_a`` and ``taps_b`` hold every update of the pairs presented so
+far, so a store may read them.
+
+**Stopped half.** A half whose clock is stopped holds every register. Its
+taps do not change, and the output stage keeps adding the partial sums
+that the half produced for its last pair. Those sums are zero when that
+reader's samples were zero in the last floor(T/2)+1 pairs before the stop
+and the half's clock kept running until cycle u+4, where *u* is the cycle
+in which the last of those pairs was presented. When its clock starts
+again, the half first finishes the pairs that it held, which can change
+its history and taps for up to ten cycles. Its clock must therefore start
+only while ``busy`` is low and at least ten cycles before the next load.
+A load of a half whose clock is stopped is lost.
+
+The pipeline below gives the registers that hold a pair presented in
+cycle *u*, in each half and in the output stage.
+
+.. table:: Equalizer pipeline
+
+   =====  ======================================  ===========================
+   Cycle  Each half (clk_a, clk_b)                Output stage (clk_out)
+   =====  ======================================  ===========================
+   u+1    input register                          valid, pair number n >= F
+   u+2    history, products formed in this cycle  valid
+   u+3    sums of product groups                  valid
+   u+4    partial sum of each lane                valid
+   u+5                                            partial sums of both halves
+   u+6                                            ``det_data``, ``det_valid``
+   u+7                                            error signs, update flag
+   u+8    error signs, update window, step
+   u+9    update terms
+   u+10   taps
+   =====  ======================================  ===========================
 
 4.5 Control
 -----------
 
-(rules to be written with the control RTL)
+The controller (``u_control``) takes every read through five phases: idle,
+load, run, drain and store. It holds the input registers of the formatter
+sideband, both tap-set memories (``u_tapset_a``, ``u_tapset_b``), one tap
+word register shared by the loads and stores of both readers, and the
+enables of the unit clock gates and of the isolation. In this section G(c)
+is the read gate and H(c) the set number {``fmt_head``, ``fmt_zone``} as
+captured in cycle *c*, and ready(c) is high when ``empty`` was high and
+``busy`` low in cycle *c-1*.
+
+**Start.** A read starts in a cycle *e* in which the phase is idle and G(e)
+is high or a rise is pending. A rise is pending when G rose while the phase
+was not idle, and the pending rise is cleared when a read starts. In cycle
+*e* the controller takes the set number N = H(e) and the mode M from
+``CONTROL.MODE``, with mode 3 taken as 0. Reader A is in use in modes 0
+and 1, and reader B in modes 0 and 2.
+
+**Load.** Both readers' sets are loaded in every read, so that a stopped
+equalizer half holds defined taps while it is flushed. The load runs as
+follows.
+
+.. table:: Load sequence
+
+   =====  =================================================================
+   Cycle  Action
+   =====  =================================================================
+   e+1    phase load, both memories read word N at the edge ending e+1
+   e+2    ``load_a`` high
+   e+3    tap word A on ``load_taps``, ``load_b`` high, gains and steps of
+          both readers on ``gains_a``, ``gains_b``, ``mu_a``, ``mu_b``
+   e+4    tap word B on ``load_taps``, start decision
+   e+5    phase run, or phase store if the load is abandoned
+   =====  =================================================================
+
+The read runs only if G(c) is high and H(c) = N in every cycle *c* from
+*e+1* to *e+4*. Otherwise the load is abandoned: the phase is store from
+*e+5*, nothing is stored, and the phase is idle from *e+8*. A fall or a
+change during the load is thus acted on after both loads have landed, and a
+read gate high for fewer than five cycles gives a load and no read.
+
+**Run.** The run starts in cycle *s* = *e+5*. ``run_a`` is high from *s*
+if reader A is in use, ``run_b`` if reader B is in use, and ``align_run``
+in either case. ``acquire`` is high in cycles *s* to *s* + ACQ_LENGTH - 1
+(never with ``ACQ_LENGTH`` 0), and low in every other cycle. The read ends
+in the first cycle *g* >= *s* with G(g) low or H(g) != N. ``run_a``,
+``run_b`` and ``acquire`` are low from *g+1*. The loaded gains and steps
+hold until the next load.
+
+**Drain.** The phase is drain from *g+1*. ``align_drain`` is high in cycle
+*g+9*, after the last symbols of the loops have reached the aligner's input
+registers in *g+6*, and ``align_run`` is low from *g+10*. The drain ends in
+the first cycle *t* >= *g+13* with ready(t) and ready(t-1) both high. The
+two cycles cover a pair presented in the cycle in which ``empty`` rises,
+which ``busy`` shows only from the next cycle.
+
+**Store.** The store phase takes cycles *u* = *t+1* to *u+2*, and the phase
+is idle from *u+3*.
+
+.. table:: Store sequence
+
+   =====  =================================================================
+   Cycle  Action
+   =====  =================================================================
+   u      store decision for reader A, ``taps_a`` taken into the tap word
+          at the edge ending u
+   u+1    memory A written at the edge ending u+1 if decided, store
+          decision for reader B, ``taps_b`` taken at the edge ending u+1
+   u+2    memory B written at the edge ending u+2 if decided, flags
+          cleared at the edge ending u+2
+   =====  =================================================================
+
+The stored word holds the taps in bits [14T-1:0], the gains and steps as
+they were loaded in bits [247:224], and zero in every other bit. The tap
+word layout is given in the interface document (Maggiore-TR interface,
+section 6.1).
+
+**Flags.** Each reader has three flags, cleared by reset and at the edge
+ending cycle *u+2* of every store phase, abandoned loads included. A
+reader's word is stored only if its loaded and adapted flags are set and
+its cancelled flag is clear in its decision cycle.
+
+.. table:: Controller flags
+
+   ===========  ===================================================================
+   Flag         Set at the edge ending
+   ===========  ===================================================================
+   loaded_x     the cycle with ``load_x`` high
+   adapted_x    every run cycle with M = 0 and ``CONTROL.EQ_ADAPT`` high (both
+                readers)
+   cancelled_x  the cycle in which the register port is granted a tap-set write
+                of reader x to set N, if loaded_x is set
+   ===========  ===================================================================
+
+A single-reader read never sets an adapted flag, so it stores nothing, and
+a register write to the loaded set wins over the adapted taps.
+
+**Later edges.** A head or zone change ends the read as a fall does. The
+phase is then idle with G high in cycle *u+3*, so a read of the new set
+starts with *e* = *u+3*. A rise during the drain or the store is pending
+and starts a read in cycle *u+3* as well. Its first run cycle is then
+*u+8* and the samples before it are lost. The shortest read-gate low time
+that loses no sample follows from these cycles and is given in the
+interface document (Maggiore-TR interface, section 3.2).
+
+**Tap-set commands.** The register port requests a tap-set command with
+``tapset_request``, holding ``tapset_write``, ``tapset_reader``,
+``tapset_set`` and ``tapset_wdata``. The controller grants it in a cycle
+*k* in which the phase is neither load nor store and no read starts. The
+memory access is at the edge ending *k+1*, and ``tapset_done`` is high in
+*k+2* with a read word on ``tapset_rdata``. A command therefore never falls
+between the read of a load and the capture of its words, nor between the
+two writes of a store.
+
+**Table window.** ``table_free_a`` is low in cycles *e+1* to *g+4* of a
+read that uses reader A (to *e+4* for an abandoned load), and high in
+every other cycle, and
+``table_free_b`` likewise for reader B. The register port starts a table
+access only in a cycle with the reader's flag high (section 4.6), and its
+``table_en`` then comes within four cycles, while ``run`` of that reader is
+still low in that cycle and the one before.
+
+**Single-reader fallback.** The stopped reader's ``run`` stays low, and
+its symbols are forced to zero at the aligner's inputs from *e+1*. Its
+timing recovery and aligner side are clocked in the load and the first 15
+run cycles. Its equalizer half is clocked until 16 pairs have been
+presented in the run and the drain and 16 cycles more, or to the end of
+the drain if that comes first, so that its history holds zero samples and
+its partial sums are zero before its gate closes.
+
+The controller's ports are listed below. T is TAPS_PER_READER.
+
+.. table:: control (u_control)
+
+   ==========================  ===  ======  ==========================================
+   Port                        Dir  Width   Function
+   ==========================  ===  ======  ==========================================
+   clk, reset, scan_en         in   1       clk_sample, registered reset, test enable
+   fmt_read_gate               in   1       read gate port
+   fmt_head, fmt_zone          in   3       head and zone ports
+   reader_mode                 in   2       ``CONTROL.MODE``
+   eq_adapt                    in   1       ``CONTROL.EQ_ADAPT``
+   acq_length                  in   16      ``ACQ_LENGTH``
+   run_a, run_b                out  1       loop runs, to each timing recovery
+   acquire                     out  1       acquisition gains in force
+   gains_a, gains_b            out  16      loaded loop gains
+   mu_a, mu_b                  out  8       loaded equalizer steps
+   align_run, align_drain      out  1       aligner ``run`` and ``drain``
+   align_mode                  out  2       aligner ``mode``
+   align_empty                 in   1       aligner ``empty``
+   pair_valid                  in   1       ``pair_valid[0]``, for the flush
+   eq_busy                     in   1       equalizer ``busy``
+   load_a, load_b, load_taps   out  14T     equalizer load
+   taps_a, taps_b              in   14T     equalizer taps, for a store
+   enable_*                    out  1       unit clock-gate enables (section 6)
+   pass_a, pass_b              out  1       isolation, 1 passes the reader's symbols
+   table_request_a, _b         in   1       register port opens a table access
+   table_free_a, _b            out  1       the reader's loop is frozen
+   tapset_request, _write,     in           tap-set command: request, write, reader,
+   _reader, _set, _wdata                    set and staging word
+   tapset_done                 out  1       command done, one cycle
+   tapset_rdata                out  256     word read by the command
+   state                       out  32      ``STATE`` register fields
+   ==========================  ===  ======  ==========================================
 
 4.6 Register port and crossing
 ------------------------------
 
-(rules to be written with the register RTL; registers in the interface
-document)
+The register unit (``u_registers``) has a register side on clk_reg
+(``u_port``) and a sample side on clk_sample (``u_sample``), joined by one
+request channel. The registers that the sample domain uses live on the
+sample side, and only ``ID``, ``SCRATCH`` and ``PORT_STATUS`` live on the
+register side. The handshake of the port and the register map are given in
+the interface document (Maggiore-TR interface, sections 4 and 5).
+
+**Channel.** The channel is a four-phase level handshake. The register side
+raises ``channel_request`` with ``channel_address``, ``channel_wdata`` and
+``channel_write`` stable, and holds them until the request has fallen. The
+sample side raises ``channel_ack`` with ``channel_rdata`` and
+``channel_error`` stable, and holds them while the acknowledge is high. The
+request falls only after the acknowledge has been seen high, and the
+acknowledge falls only after the request has been seen low. Each side sees
+the other's level through two flops of its own clock (``sync_bit``). The
+register side also sees the sample domain's registered reset through two
+flops, called S below.
+
+**Register side.** The port takes a request in a cycle *c* in which
+``reg_req`` is high, was high in *c-1*, ``reg_ack`` is low and no access
+waits on the channel. In cycle *c* it decodes the address:
+
+* ``ID``, ``SCRATCH`` and ``PORT_STATUS`` are answered with ``reg_ack`` in
+  *c+1*, and so is every refused access, with ``reg_error``.
+* An access to the sample domain is refused if S is high, or if the channel
+  holds an aborted access.
+* Otherwise it is sent if the channel is idle: the address, data and write
+  flag are taken at the edge ending *c*, and the request is high from
+  *c+1*. If the channel is still releasing the previous access, the port
+  decodes the same request again in the next cycle.
+
+The channel state is idle, request or release. In the request state, the
+first cycle with the synchronized acknowledge high ends the access: the
+port answers in the next cycle with the channel's data and error, the
+request falls and the channel goes to release. If S is high in an earlier
+cycle, the port answers at once with ``reg_error`` and marks the channel
+aborted. The request then stays high until the acknowledge has been seen,
+falls, and the answer is dropped. Release ends in the first cycle with the
+synchronized acknowledge low, and the aborted mark is cleared with it. A
+register-domain reset puts the channel into release with the request low,
+and release then also waits for a hold-off of 15 cycles. The hold-off lets
+the sample side finish and acknowledge an access that it took before the
+reset, which takes at most about 20 sample cycles (a tap-set command that
+waits out a store and the next load). Without it a new request could take
+that late acknowledge as its own.
+
+**Sample side.** The executor has the states idle, capture, decode, table,
+tap set and answer. It executes a request only if it has seen the
+synchronized request low, in idle or answer, since its own reset ended. A
+request that it has not seen low is stale: it passes capture and decode and
+is answered with an error and no action. Every other request runs as
+follows, with the request seen high in cycle *d-2*:
+
+.. table:: Executor sequence
+
+   ========  ==================================================================
+   Cycle     Action
+   ========  ==================================================================
+   d-1       capture of address, data and write flag from the channel
+   d         decode; a register write is made at the edge ending *d*; read
+             data or the error flag is taken for the answer
+   d+1       answer, or table or tap-set state
+   ========  ==================================================================
+
+The acknowledge is high in every cycle of the answer state, and the
+executor returns to idle after the first cycle of that state with the
+synchronized request low. A sample-domain reset returns it to idle with the
+acknowledge, the table requests and the tap-set request low. Every access
+changes its target at a single edge, so a reset drops an access whole.
+
+**Table access.** A table access is refused in decode unless the
+``table_free`` flag of each reader that it addresses is high (section 4.5).
+An accepted access runs as listed below. The request opens the unit gate of
+the timing recovery through the controller, whose enable register passes
+the edge ending *d+2* onward.
+
+.. table:: Table access
+
+   ========  ==================================================================
+   Cycle     Action
+   ========  ==================================================================
+   d+1       ``table_request_x`` high until the answer
+   d+3       ``table_en_x`` high, lane from the address, or lane 0 for a
+             broadcast to both readers
+   d+4       read word on ``table_rdata_x``, taken at the edge ending *d+4*;
+             a broadcast has ``table_en`` high again with lane 1
+   d+6       answer (d+7 for a broadcast)
+   ========  ==================================================================
+
+**Tap-set command.** A write to ``TAPSET_CMD`` stores the command fields at
+the edge ending *d* and raises ``tapset_request`` from *d+1* until the
+edge after ``tapset_done``. A read command takes ``tapset_rdata`` into the
+staging word at that edge, and the answer follows in the next cycle.
+
+**Status.** The sticky bits of ``STATUS`` are on the ungated clock and are
+set by the ``overflow`` pulse of each timing recovery and by the aligner's
+``status`` pulses (bit 4 A overflow, 3 A underflow, 2 B overflow, 1 B
+underflow, 0 slip, section 4.3). A write with a 1 clears a bit at the edge
+ending *d*, unless its event is high in the same cycle.
+
+**Configuration outputs.** The configuration registers drive the units
+directly. They change only at the edge ending a decode cycle, and the
+units take them as quasi-static. ``reader_mode`` is used only at the start
+of a read, and the aligner takes ``align_offset`` only while it is
+inactive.
+
+.. table:: Configuration outputs
+
+   ==================  ========================  ================================
+   Output              Register field            Destination
+   ==================  ========================  ================================
+   reader_mode         CONTROL.MODE              u_control
+   eq_adapt            CONTROL.EQ_ADAPT          u_equalizer ``adapt``, u_control
+   fd_adapt            CONTROL.FD_ADAPT          u_aligner
+   nominal_freq_a, _b  TR_A_FREQ, TR_B_FREQ      u_tr_a, u_tr_b
+   slicer_threshold    SLICER.TR_THRESHOLD       u_tr_a, u_tr_b
+   eq_level            SLICER.EQ_LEVEL           u_equalizer ``level``
+   acq_length          ACQ_LENGTH                u_control
+   align_offset        ALIGN.OFFSET              u_aligner ``offset``
+   fd_mu               ALIGN.FD_MU               u_aligner
+   ==================  ========================  ================================
+
+The ports of the register unit are listed below. The port group and the
+configuration outputs are named as above, and the table and tap-set groups
+match the timing recovery (section 4.8) and the controller (section 4.5).
+
+.. table:: registers (u_registers)
+
+   ============================  ===  ======  ========================================
+   Port                          Dir  Width   Function
+   ============================  ===  ======  ========================================
+   clk_reg, reset_reg            in   1       register clock and its registered reset
+   clk_sample, reset_sample      in   1       sample clock and its registered reset
+   scan_en                       in   1       test enable of the clock gates
+   reg_*                                      register port (section 3)
+   configuration outputs         out          as listed above
+   overflow_a, overflow_b        in   1       timing recovery overflow pulses
+   align_status                  in   5       aligner status pulses
+   control_state                 in   32      ``STATE`` fields from u_control
+   table_free_a, _b              in   1       from u_control
+   table_request_a, _b           out  1       to u_control
+   table_en_a, _b                out  1       to each timing recovery
+   table_write, _lane, _addr,    out          shared by both timing recoveries
+   _wdata
+   table_rdata_a, _b             in   64      from each timing recovery
+   tapset_*                                   tap-set command (section 4.5)
+   ============================  ===  ======  ========================================
 
 4.7 Latencies
 -------------
 
 .. table:: Latencies
 
-   =========================================  ========
-   From                                       Cycles
-   =========================================  ========
-   accumulator register A(c) to y_valid       4
-   A(c) to the first A that includes e(c)     7
-   =========================================  ========
+   ==============================================  ========
+   From                                            Cycles
+   ==============================================  ========
+   first cycle of a run to its first symbol in A   3
+   accumulator register A(c) to y0, y1, y_valid    4
+   A(c) to the first A that includes e_sum(c)      7
+   table_en to table_rdata                         1
+   sample completing a word to its pair issue      4
+   pair issue to pair_valid                        4
+   pair issue to the first pair using its update   4
+   last pair_valid to empty                        2
+   pair presented to det_data and det_valid        6
+   pair presented to the taps that it updates      10
+   pair to the first pair that uses its update     8
+   load_a or load_b to the loaded taps             2
+   read gate captured high to load_a               2
+   read gate captured high to the first run cycle  5
+   last run cycle to align_drain                   9
+   end of the drain to the controller idle         4
+   ==============================================  ========
 
 5 Memories
 ==========
@@ -352,7 +1109,7 @@ side's unit gate in the top level.
    overflow           out  1      one-cycle pulse at a restart on overflow
    =================  ===  =====  ==============================================
 
-Table accesses come only while ``run`` is low.
+Table accesses come only while ``run`` is low in that cycle and the one before.
 
 .. table:: aligner (u_aligner)
 
@@ -361,19 +1118,22 @@ Table accesses come only while ``run`` is low.
    =================  ===  =====  ==============================================
    clk                in   1      common clock: pair issue, slip control
    clk_a, clk_b       in   1      clock of each reader's side
-   ya0, ya1, ya_valid in          reader A symbols, as y0, y1, y_valid
-   yb0, yb1, yb_valid in          reader B symbols
+   ya0, ya1           in   8      reader A symbols, as y0 and y1
+   ya_valid           in   2      reader A valids, as y_valid
+   yb0, yb1           in   8      reader B symbols
+   yb_valid           in   2      reader B valids
    run                in   1      a read is in progress
    drain              in   1      one-cycle pulse: write the partial words, drain
    mode               in   2      0 both readers, 1 A only, 2 B only
    offset             in   10     integer offset, signed, positive when A leads
    fd_adapt           in   1      fractional-delay LMS enabled
    fd_mu              in   4      fractional-delay LMS step shift
-   pa0, pa1, pb0, pb1 out  8      aligned pair
+   pa0, pa1           out  8      aligned pair, reader A
+   pb0, pb1           out  8      aligned pair, reader B
    pair_valid         out  2      {lane 1, lane 0}
    empty              out  1      no sample held anywhere in the unit
-   status             out  5      pulses: A overflow, A underflow, B overflow,
-                                  B underflow, slip
+   status             out  5      pulses: A overflow, A underflow,
+                                   B overflow, B underflow, slip
    =================  ===  =====  ==============================================
 
 .. table:: equalizer (u_equalizer)
@@ -399,3 +1159,88 @@ Table accesses come only while ``run`` is low.
 
 The tap word of a reader holds tap *j* in bits [14j+13:14j]. T is
 TAPS_PER_READER.
+
+6 Power management
+==================
+
+6.1 Clock gates
+---------------
+
+Gating has two levels. The unit gates of the top level sit near the clock
+root and stop a whole unit or side, and group gates next to their
+registers stop the registers of one function inside a unit. Every gate is
+a ``clock_gate`` wrapper with its test enable tied to ``scan_en``. The unit
+gates are listed below with the phases of section 4.5 in which they are
+open.
+
+.. table:: Unit clock gates
+
+   ==============  ===========  ==================  ==========================================
+   Instance        Clock        Drives              Open in
+   ==============  ===========  ==================  ==========================================
+   u_gate_tr_a     clk_tr_a     u_tr_a              load, run, drain of a read using reader A;
+                                                    load and first 15 run cycles of one that
+                                                    does not; table access to reader A
+   u_gate_tr_b     clk_tr_b     u_tr_b              the same for reader B
+   u_gate_align_a  clk_align_a  u_aligner side A    as u_gate_tr_a, without table access
+   u_gate_align_b  clk_align_b  u_aligner side B    as u_gate_tr_b, without table access
+   u_gate_align    clk_align    u_aligner common    load, run, drain
+   u_gate_eq_a     clk_eq_a     u_equalizer half A  load, run, drain of a read using reader A;
+                                                    load, run and drain up to the end of the
+                                                    flush of one that does not
+   u_gate_eq_b     clk_eq_b     u_equalizer half B  the same for reader B
+   u_gate_eq_out   clk_eq_out   u_equalizer output  load, run, drain
+   ==============  ===========  ==================  ==========================================
+
+The controller and the register unit have group gates of their own. The
+tap word and the loaded gains are clocked only at the two capture edges of
+a load and of a store. The executor's command, configuration, staging and
+answer registers are clocked only while an access executes, and the port's
+data registers only while ``reg_req`` is high or an access waits. Their
+control state, the sticky status and the input registers run on the
+ungated clock.
+
+6.2 Enables and isolation
+-------------------------
+
+Each enable is a register that is computed from the next phase, so it is
+high in the first cycle of the phase that needs the clock, and the gate
+passes the edge that ends each cycle in which the enable is high. The
+enable therefore settles one cycle before the data that it acts on. Each
+unit enable drives one gate, and each isolation control drives 18 AND gates
+(two samples and two valids), so no copies are needed at the top level. The
+group gates inside the units have their own enable registers and copies.
+
+The isolation forces ``ya0``, ``ya1`` and ``ya_valid`` to zero when
+``pass_a`` is low, and ``yb0``, ``yb1`` and ``yb_valid`` when ``pass_b`` is
+low. ``pass_a`` and ``pass_b`` are set from the mode at the edge ending
+the start cycle *e* and hold until the next read, and both are high after a
+reset. A gated reader's outputs hold stale symbols, so the isolation rather
+than its valids keeps them out of the aligner.
+
+6.3 Workloads
+-------------
+
+Three workloads are specified for power.
+
+.. table:: Power workloads
+
+   ===============  ======================================  ============================
+   Workload         Activity                                Standard-cell power limit
+   ===============  ======================================  ============================
+   full load        both readers stream, LMS on in the      reference
+                    equalizer and the fractional filter
+   single reader    one reader streams and paces the        60% of full load
+                    pairs, the other is flushed, gated
+                    and isolated
+   idle             read gate low, controller idle, loops   15% of full load
+                    frozen, register port busy
+   ===============  ======================================  ============================
+
+In idle every unit gate is closed, apart from a timing recovery's gate
+during a table access to it. What still switches is the clock tree to the
+unit gates, the controller's input registers and phase, and the register
+port. In a single-reader read the stopped reader's timing recovery, aligner
+side and equalizer half stop after their flush, the aligner makes no
+fractional update and no slip, and the controller stores nothing. At least
+90% of the flops sit behind a unit or group gate.

@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. design_review.rst  Review findings against the plan and their cover
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in
+it, each given only the requirements and the plan. Each finding below is a
+case that was worked through the plan and shown to fail. A second set of
+cases (13 to 16) was found later by reading the plan and the requirements.
+The plan was corrected as the fix column says, and each finding names the
+testbench run or flow run that covers it.
+
+2 Findings
+==========
+
+The table gives each finding with its failing case, its severity, the fix
+and its cover. Bench runs are named by their ``+test`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reader B is gated for fallback with samples in flight and a sticky
+       overflow. A seven-cycle sample reset gives its gated registers no
+       edge, so stale samples enter B's buffer at the next read gate.
+     - high
+     - Every gate enable at both levels is forced on by the registered
+       reset of its domain.
+     - bench ``reset_gated``; the four-state reset check
+   * - 2
+     - A tap-set write is requested, and a four-cycle sample reset falls
+       between two register-clock edges. The sample side sees the request
+       high after its reset and executes it.
+     - high
+     - The sample side executes only a request it has seen low and then
+       high since its reset ended, and answers one already high with an
+       error acknowledge.
+     - bench ``reset_sample``
+   * - 3
+     - In single-reader fallback the read side waits for pairs from both
+       buffers, so the output stalls, and the gated reader's aligner side and
+       equalizer half keep their clocks.
+     - high
+     - The live reader paces the pairs alone. The other reader's units are
+       flushed to zero and stopped by their unit gates.
+     - bench ``reader_a``, ``reader_b``; single-reader power ratio
+   * - 4
+     - A falling read gate leaves samples in the packing word and the
+       pipelines, and the taps are stored before the last updates.
+     - high
+     - Pipelines advance every cycle with valids. The partial word is
+       written with the mask and the pipelines drain before the store. An
+       odd last sample leaves with ``det_valid`` = 01.
+     - bench ``sector``
+   * - 5
+     - At 62% utilization the north-east body cannot hold the equalizer,
+       which is most of the cells.
+     - high
+     - Each reader's equalizer half runs from the inner corner into its
+       arm, and only partial sums cross to the output stage.
+     - trial placement density map and region table
+   * - 6
+     - A late macro clock makes hold at the SRAM inputs worse than the
+       scan flop's clock-to-output can cover.
+     - high
+     - The macros' clock pins are clocked early, about 40 ps at FF.
+     - fast-corner hold on every macro pin in the sign-off timing
+   * - 7
+     - A read gate shorter than the load, or a head change during a load,
+       stores the wrong taps into a set.
+     - medium
+     - A loaded flag guards the store, and a fall or change during a load
+       is acted on after the load lands.
+     - bench ``tapset``
+   * - 8
+     - Unreset histories feed the first phase error and LMS updates, so
+       outputs go unknown with a valid high.
+     - medium
+     - A fill counter in each unit holds off the detector, the LMS updates
+       and the valids until the histories hold only current samples.
+     - the four-state reset check; gate-level runs from random starts
+   * - 9
+     - A fallback read stores one-reader taps over a two-reader set.
+     - medium
+     - A read in fallback stores nothing back.
+     - bench ``tapset``
+   * - 10
+     - Eight samples with valids need 72 bits against a 64-bit word.
+     - medium
+     - Only valid samples are written, eight to a word, and the counts live
+       in the pointers.
+     - bench ``offset``
+   * - 11
+     - Taps per reader and lane need 424 bits against the 256-bit tap word.
+     - medium
+     - One tap vector per reader shared by both lanes, updated once per
+       pair with both lanes' terms.
+     - bench ``workload``
+   * - 12
+     - The scan swap after the floorplan adds flop area and delay that the
+       outline and the trial timing left out.
+     - medium
+     - The outline is sized with scan flops at their own area, and the trial
+       timing includes them.
+     - floorplan target check on the scanned placement; trial placement
+       record
+   * - 13
+     - The loaded flag stays set after a register write to the loaded set
+       and after a fallback read, so a later head change stores stale or
+       one-reader taps.
+     - medium
+     - A store happens only if the taps adapted in a two-reader read since
+       their load. A fallback read and a register write to the loaded set
+       cancel the store.
+     - bench ``tapset``
+   * - 14
+     - A register access in flight when a long sample reset begins waits
+       for an acknowledge that cannot come, and the port hangs.
+     - high
+     - The waiting access is answered with ``reg_error`` when the
+       synchronized reset state arrives. The channel stays busy until its
+       own acknowledge has risen and fallen.
+     - bench ``reset_sample``
+   * - 15
+     - A tap set is loaded between the eight 32-bit writes that update it,
+       so the equalizer starts from half old and half new taps.
+     - medium
+     - The eight words are collected in a staging register and written
+       with one SRAM write on a command. A set is read back with one SRAM
+       read.
+     - bench ``tapset``
+   * - 16
+     - A read gate that rises during the drain clears the downstream valids
+       and can load a set before the adapted taps are stored.
+     - medium
+     - A rise during the drain or store is remembered and acted on once
+       both have finished. The minimum low time of the read gate is given.
+     - bench ``sector``
