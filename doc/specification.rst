@@ -1244,3 +1244,217 @@ port. In a single-reader read the stopped reader's timing recovery, aligner
 side and equalizer half stop after their flush, the aligner makes no
 fractional update and no slip, and the controller stores nothing. At least
 90% of the flops sit behind a unit or group gate.
+
+8 Floorplan
+===========
+
+The block is an L: a square bounding box less its south-west corner, which
+the analog front end owns. The notch carries a hard placement blockage and an
+obstruction on every routing and cut layer, the power grid's included, and no
+row crosses it. The row whose lower rail lies on the notch's top edge is
+removed as well, because that rail would be cut by the obstruction. Signals
+route on M2 to M7 (cell pins on M1), clocks on M4 to M7, and M8 and M9 carry
+only the power mesh.
+
+8.1 Outline
+-----------
+
+The outline is sized for 62% utilization, counted as the standard cells, with
+every flop at the area of its SDFH scan twin, and the SRAM macros over the
+area of the L. With A the L area at 62% and the notch a fifth of the box, the
+box side is S = sqrt(A / 0.8) and the notch side N = S sqrt(0.2). The box is
+rounded to 0.54 um (two rows) and the notch to 0.27 um, so that the notch's
+edges fall on the row and site grid of a core inset by 1.08 um. The table
+below gives the derivation from the synthesized netlist. The outline is
+frozen at RTL freeze and is derived again from the frozen netlist.
+
+.. table:: Outline derivation
+
+   ======================================  ================================
+   Quantity                                Value
+   ======================================  ================================
+   Standard cells after synthesis          42,951 cells, 5,981 um2
+   Scan swap of 5,906 flops                +431 um2
+   Standard cells with scan flops          6,412 um2
+   SRAM macros (eight)                     5,025 um2
+   L area for 62%                          18,446 um2
+   Bounding box                            151.74 x 151.74 um
+   Notch                                   67.77 x 67.77 um (19.9%)
+   L area as built                         18,432 um2
+   Core inset                              1.08 um
+   ======================================  ================================
+
+8.2 Regions
+-----------
+
+The data flow sets the regions below. Reader A's bus enters on the notch's
+top edge and reader B's on its right edge, and both streams meet at the inner
+corner, where the elastic buffers and the aligner sit.
+
+.. table:: Regions
+
+   ==========  ==================================  ===================================
+   Region      Bounds (um)                         Contents
+   ==========  ==================================  ===================================
+   West arm    x 0 to 67.77, y 67.77 to 151.74     u_tr_a and its tables, tap set A,
+                                                   part of the register port
+   South arm   x 67.77 to 151.74, y 0 to 67.77     u_tr_b and its tables, most of the
+                                                   aligner, reader A's equalizer half
+   Body        x 67.77 to 151.74, y 67.77 to       elastic buffers at the inner corner,
+               151.74                              reader B's equalizer half, control
+                                                   and register port on the north
+                                                   edge, output stage on the east
+                                                   edge, tap set B
+   ==========  ==================================  ===================================
+
+The readers follow their ADC pins and tables: u_tr_a lies wholly in the west
+arm and u_tr_b three quarters in the south arm. The equalizer halves are not
+fenced. Their widest connections are the tap words to control and the partial
+sums to the output stage, not the 16-bit sample streams, and the placer puts
+them where these are short, in the south arm's inner end and the body. No
+region may exceed 70% after placement. The table below gives the cells and
+area of each unit by region after the trial placement, macros included.
+
+.. table:: Cells and area by unit and region after placement (cells / um2)
+
+   ======================  ===============  ===============  ===============
+   Unit                    West arm         South arm        Body
+   ======================  ===============  ===============  ===============
+   u_tr_a                  4,627 / 1,404    0                0
+   u_tr_b                  1,269 / 175      3,334 / 1,230    0
+   u_aligner               419 / 75         5,493 / 870      814 / 613
+   u_equalizer.u_half_a    16 / 4           7,005 / 1,043    3,065 / 465
+   u_equalizer.u_half_b    315 / 48         58 / 11          9,690 / 1,459
+   u_equalizer, output     1 / 0            26 / 4           744 / 105
+   u_control               592 / 1,652      7 / 0            1,074 / 1,731
+   u_registers             1,444 / 255      30 / 5           973 / 187
+   top level               1,141 / 77       1,542 / 112      2,741 / 177
+   Utilization             64.8%            57.6%            67.2%
+   ======================  ===============  ===============  ===============
+
+8.3 Macros
+----------
+
+Every SRAM has all its pins on one edge, on M4. Only R0 (pins west) and MY
+(pins east) are used, because a rotation would lay the macro's M4 supply pins
+parallel to the M5 straps above it. Each macro's pin edge faces the logic it
+serves, and a band of 10 um along that edge holds no other macro, for the
+hold buffers of its inputs. No macro lies within 10 um of the notch's edges
+or in the 10 um square at the inner corner, and the tap sets sit on the
+north edge, away from the inner corner. The macros are placed as listed
+below (lower left corner).
+
+.. table:: Macro placement
+
+   ============================  ===================  ======  ================  ==============
+   Instance                      Macro                Orient  Location (um)     Pins face
+   ============================  ===================  ======  ================  ==============
+   u_tr_a.u_table_0.u_macro      fakeram7_128x64      MY      1.08, 77.81       east, u_tr_a
+   u_tr_a.u_table_1.u_macro      fakeram7_128x64      MY      1.08, 101.57      east, u_tr_a
+   u_tr_b.u_table_0.u_macro      fakeram7_128x64      R0      105.56, 1.10      west, u_tr_b
+   u_tr_b.u_table_1.u_macro      fakeram7_128x64      R0      105.56, 24.86     west, u_tr_b
+   u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    R0      77.77, 72.82      west, aligner
+   u_aligner.u_buffer_b.u_macro  fakeregfile_64x64    R0      106.13, 72.82     west, aligner
+   u_control.u_tapset_a.u_macro  fakeram7_64x256      MY      29.96, 103.87     east, control
+   u_control.u_tapset_b.u_macro  fakeram7_64x256      R0      117.41, 103.87    west, control
+   ============================  ===================  ======  ================  ==============
+
+8.4 Pins
+--------
+
+Pins on a horizontal edge are on M5 and pins on a vertical edge on M4, each
+0.024 um wide and 0.4 um deep, on the 48 nm track grid. Each group is spread
+evenly over its span, in bit order from the first coordinate, as listed
+below. These positions are the pin order given to the front end and the
+detector.
+
+.. table:: Pin placement
+
+   =====================================  ===========================  =====  ======================
+   Group                                  Edge                         Layer  Span (um)
+   =====================================  ===========================  =====  ======================
+   adc_a_data[0..11]                      notch top, y = 67.77         M5     x 22.9 to 44.9
+   clk_sample                             notch top, inner corner      M5     x 65.8
+   adc_b_data[0..11]                      notch right, x = 67.77       M4     y 22.9 to 44.9
+   det_data[0..15], det_valid[0..1]       east                         M4     y 73.8 to 90.8
+   fmt_read_gate, fmt_head, fmt_zone      east                         M4     y 93.8 to 99.8
+   scan_in, scan_out, scan_en, test_mode  north                        M5     x 7.6 to 60.7
+   rst_sample_n, rst_reg_n, clk_reg,      north                        M5     x 68.3 to 113.8
+   reg_* (request, address, data, ack)
+   =====================================  ===========================  =====  ======================
+
+8.5 Power grid
+--------------
+
+The grid is fed on the M9 straps, which are the block's supply pins. The
+SRAMs' M4 supply pins connect to the M5 straps that cross them. The straps
+are listed below.
+
+.. table:: Power grid (um)
+
+   =====  ==========  ======  ============  ===========  ====================
+   Layer  Direction   Width   Pair spacing  Pitch        Connects to
+   =====  ==========  ======  ============  ===========  ====================
+   M1     rows        0.018   rail          0.27 (rows)  M2
+   M2     rows        0.018   rail          0.27 (rows)  M5
+   M5     vertical    0.120   0.072         2.7          M6, SRAM M4 pins
+   M6     horizontal  0.288   0.096         2.7          M7 (cut pitch 0.078)
+   M7     vertical    0.544   0.480         10.8         M8
+   M8     horizontal  1.600   1.600         10.8         M9 (cut pitch 0.114)
+   M9     vertical    1.600   1.600         10.8         supply pins
+   =====  ==========  ======  ============  ===========  ====================
+
+M5 and M6 run at half the kit's pitch because the cells draw about
+6 W/mm2 at 1.45 GHz. The cut pitches keep the V6 and V8 arrays within the
+kit's spacing rules. Static IR drop is limited to 3% per rail.
+
+8.6 Scan
+--------
+
+Every plain flop is replaced by the SDFH scan flop of the same drive and
+threshold after the floorplan, with SE on scan_en. The four asynchronous
+flops of the two reset synchronizers have no scan twin and stay out of scan.
+After a first global placement the flops are ordered by location, in bands of
+5.4 um swept east and west in turn, and stitched from QN to SI into the
+chains below. A chain whose last flop would be the first stage of a
+synchronizer ends on the flop before it instead, and scan_out is taken from
+the last flop's QN, so every chain inverts.
+
+.. table:: Scan chains
+
+   ========  ==========  =====================  ==============
+   Chains    Clock       Flops                  Ports
+   ========  ==========  =====================  ==============
+   0 to 14   clk_sample  clk_sample flops, in   scan_in[0..14]
+                         equal runs (385, 386)  scan_out[0..14]
+   15        clk_reg     every clk_reg flop     scan_in[15]
+                         (127)                  scan_out[15]
+   ========  ==========  =====================  ==============
+
+8.7 Floorplan rules
+-------------------
+
+The floorplan check holds each placed layout and the flow's settings to the
+rules below, and fails on any miss.
+
+.. table:: Floorplan rules
+
+   =======================================  ==========================================
+   Rule                                     Limit
+   =======================================  ==========================================
+   Utilization over the L, floorplan        62% within 1.5 points
+   Utilization over the L, placed           at most 72%
+   Notch                                    hard blockage, obstruction on every
+                                            routing and cut layer, no row or instance
+   Macros near the notch or inner corner    none within 10 um
+   Band along a macro's pin edge            10 um, inside the die, no macro
+   Macro orientation                        R0, MY, MX or R180, pin edge towards the
+                                            centroid of the cells it connects to
+   Tap sets                                 within 2 um of an outer edge
+   Pin sides                                as in the pin placement table
+   Signal layers                            top layer equal to the limit (M7)
+   Supply layers                            mesh on M8 and M9, supply pins on M9
+   Scan chains                              as in the scan chain table, every scan
+                                            flop in one chain and on scan_en, no plain
+                                            flop left
+   =======================================  ==========================================

@@ -1,0 +1,88 @@
+# ==============================================================================
+# config.mk  Layout settings of maggiore_tr, by stage
+# ==============================================================================
+
+FLOW_SETTINGS := $(dir $(abspath $(DESIGN_CONFIG)))
+PROJECT_ROOT  := $(abspath $(FLOW_SETTINGS)/..)
+
+export DESIGN_NAME     = maggiore_tr
+export DESIGN_NICKNAME = maggiore_tr
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# LVT first, so that flops, clock buffers, taps and ties are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+SRAM_NAMES = fakeram7_128x64 fakeregfile_64x64 fakeram7_64x256
+SRAM_LEFS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# The SRAMs have a typical view only, so it serves both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# DFFHQx4 has no scan twin. Repair buffers and inverters stay LVT, and repair
+# swaps no threshold, to keep SLVT under 32% of the cells. The platform assigns
+# this list after the design settings, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* \
+                                 BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
+export SKIP_VT_SWAP = 1
+
+# The register-file macro has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/maggiore_tr_func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Bounding box and notch for 62% utilization over the L, counting scan flops
+# at their own area. The core is inset by four rows for the rails and end caps.
+export DIE_AREA   = 0 0 151.74 151.74
+export CORE_AREA  = 1.08 1.08 150.66 150.66
+export NOTCH_AREA = 0 0 67.77 67.77
+
+export FOOTPRINT_TCL      = $(FLOW_SETTINGS)/pins.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS)/floorplan_setup.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Macros, taps and power grid
+# ------------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.68
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+
+export SKIP_REPORT_METRICS = 1

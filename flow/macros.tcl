@@ -1,0 +1,89 @@
+# ==============================================================================
+# macros.tcl  SRAM placement by region of the data flow
+# ==============================================================================
+
+# The kit's SRAMs have every pin on their left edge. R0 turns the pins west and
+# MY turns them east. Rotated orientations would lay the M4 power pins parallel
+# to the M5 straps, which then could not reach them, so they are not used.
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set size [expr {[$die xMax] / double($unit)}]
+lassign $::env(NOTCH_AREA) notch_left notch_bottom notch
+set arm [expr {$size - $notch}]
+
+# Distances in um: from the die edge, between stacked macros, the clear band
+# along a pin edge, and the macro-free square at the inner corner.
+set edge   1.08
+set gap    2.16
+set band   10.0
+set corner 10.0
+
+# Finds the one macro of the master whose name matches the pattern and
+# places it with its lower left corner at x, y.
+proc place_sram {master pattern x y orient} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "Macro $master $pattern matches [llength $found] instances."
+  }
+  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orient
+}
+
+set table_width   16.72
+set table_height  21.60
+set buffer_width   8.36
+set tapset_width  33.25
+set tapset_height 46.80
+
+# ------------------------------------------------------------------------------
+# Reader A tables: west edge, low in the west arm, pins east
+# ------------------------------------------------------------------------------
+
+# The interpolator sits between the tables and reader A's pins on the notch.
+set x $edge
+set y [expr {$notch + $corner}]
+place_sram fakeram7_128x64 *u_tr_a*u_table_0* $x $y MY
+set y [expr {$y + $table_height + $gap}]
+place_sram fakeram7_128x64 *u_tr_a*u_table_1* $x $y MY
+
+# ------------------------------------------------------------------------------
+# Reader B tables: south edge, middle of the south arm, pins west
+# ------------------------------------------------------------------------------
+
+set x [expr {$notch + 0.45 * $arm}]
+set y $edge
+place_sram fakeram7_128x64 *u_tr_b*u_table_0* $x $y R0
+set y [expr {$y + $table_height + $gap}]
+place_sram fakeram7_128x64 *u_tr_b*u_table_1* $x $y R0
+
+# ------------------------------------------------------------------------------
+# Tap sets: north edge, pins facing control between them
+# ------------------------------------------------------------------------------
+
+set y [expr {$size - $edge - $tapset_height}]
+set x [expr {$edge + $table_width + $band + $gap}]
+place_sram fakeram7_64x256 *u_control*u_tapset_a* $x $y MY
+
+set x [expr {$size - $edge - $tapset_width}]
+place_sram fakeram7_64x256 *u_control*u_tapset_b* $x $y R0
+
+# ------------------------------------------------------------------------------
+# Elastic buffers: beyond the inner corner, pins west
+# ------------------------------------------------------------------------------
+
+# The aligner sits at the inner corner and along the south arm's inner end, so
+# both buffers face west and south-west towards it. Half the corner clearance
+# above the notch keeps them below the tap sets.
+set y [expr {$notch + $corner / 2}]
+set x [expr {$notch + $corner}]
+place_sram fakeregfile_64x64 *u_aligner*u_buffer_a* $x $y R0
+
+set x [expr {$x + $buffer_width + 2 * $band}]
+place_sram fakeregfile_64x64 *u_aligner*u_buffer_b* $x $y R0
