@@ -501,8 +501,11 @@ high.
 A reset of the register domain clears ``SCRATCH`` and the port, and
 ``reg_ack`` stays low until it ends. Streaming and the sample domain's
 registers are not disturbed. An access that was in the crossing is either
-executed once in the sample domain or not at all. After the reset ends,
-the register domain's own registers answer at once, and sample-domain
+executed once in the sample domain or not at all. The port's reset is
+released through a two-stage synchronizer and a register. A transfer to
+the register domain's own registers that starts in the first cycle after
+``rst_reg_n`` rises is acknowledged in its sixth cycle at the latest, and
+later ones as section 4.1 gives. Sample-domain
 accesses wait until CHANNEL_BUSY falls, at least 16 cycles.
 
 8.3 Accesses against resets

@@ -60,6 +60,7 @@ module registers_port #(
   logic local_scratch;
   logic local_status;
   logic remote;
+  logic remote_refused;
 
   assign local_id      = (reg_addr == 12'h000);
   assign local_scratch = (reg_addr == 12'h001);
@@ -80,6 +81,9 @@ module registers_port #(
       remote = 1'b1;
     end
   end
+
+  // refused here, without a crossing
+  assign remote_refused = (reg_write && reg_addr == 12'h017) || (!reg_write && reg_addr[11:8] == 4'h8);
 
   // ==========================================================================
   // Port sequencer
@@ -105,8 +109,9 @@ module registers_port #(
   assign answer_local   = accept && (local_id || local_scratch || local_status);
   assign answer_error   = accept && ((!remote && !(local_id || local_scratch || local_status)) ||
                                      (reg_write && (local_id || local_status)) ||
+                                     remote_refused ||
                                      (remote && (sample_in_reset || aborted)));
-  assign start_remote   = accept && remote && !sample_in_reset && !aborted && channel_free;
+  assign start_remote   = accept && remote && !remote_refused && !sample_in_reset && !aborted && channel_free;
   assign channel_answer = port_waiting && ack_seen;
   assign channel_abort  = port_waiting && !ack_seen && sample_in_reset;
 
