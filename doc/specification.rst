@@ -1058,26 +1058,6 @@ match the timing recovery (section 4.8) and the controller (section 4.5).
    end of the drain to the controller idle         4
    ==============================================  ========
 
-5 Memories
-==========
-
-All eight memories are kit macros behind the project's own wrappers, with
-behavioural models of the project's own.
-
-.. table:: Memories
-
-   =============  ======================  ==============  ===================================
-   Wrapper        Macro                   Size (um)       Use
-   =============  ======================  ==============  ===================================
-   table_ram      fakeram7_128x64         16.7 x 21.6     interpolator coefficients, 4 copies
-   buffer_ram     fakeregfile_64x64       8.4 x 28.0      elastic buffers, 2 copies
-   tapset_ram     fakeram7_64x256         33.3 x 46.8     tap sets and loop gains, 2 copies
-   =============  ======================  ==============  ===================================
-
-A single-port macro reads when ``ce_in`` is high and ``we_in`` low: the word
-at the address taken at the edge is on ``rd_out`` after the access time and
-holds until the next read. A write leaves ``rd_out`` as it was.
-
 4.8 Unit interfaces
 -------------------
 
@@ -1159,6 +1139,26 @@ Table accesses come only while ``run`` is low in that cycle and the one before.
 
 The tap word of a reader holds tap *j* in bits [14j+13:14j]. T is
 TAPS_PER_READER.
+
+5 Memories
+==========
+
+All eight memories are kit macros behind the project's own wrappers, with
+behavioural models of the project's own.
+
+.. table:: Memories
+
+   =============  ======================  ==============  ===================================
+   Wrapper        Macro                   Size (um)       Use
+   =============  ======================  ==============  ===================================
+   table_ram      fakeram7_128x64         16.7 x 21.6     interpolator coefficients, 4 copies
+   buffer_ram     fakeregfile_64x64       8.4 x 28.0      elastic buffers, 2 copies
+   tapset_ram     fakeram7_64x256         33.3 x 46.8     tap sets and loop gains, 2 copies
+   =============  ======================  ==============  ===================================
+
+A single-port macro reads when ``ce_in`` is high and ``we_in`` low: the word
+at the address taken at the edge is on ``rd_out`` after the access time and
+holds until the next read. A write leaves ``rd_out`` as it was.
 
 6 Power management
 ==================
@@ -1244,6 +1244,31 @@ port. In a single-reader read the stopped reader's timing recovery, aligner
 side and equalizer half stop after their flush, the aligner makes no
 fractional update and no slip, and the controller stores nothing. At least
 90% of the flops sit behind a unit or group gate.
+
+7 Test
+======
+
+The design is fully scanned. Every flop except the four flops of the two
+reset synchronizers is swapped to an SDFH scan flop after the floorplan and
+stitched by location after the first global placement into 16 chains.
+Chains 0 to 14 hold clk_sample flops and chain 15 holds the clk_reg flops,
+so no chain crosses a domain. No chain ends on the first stage of a
+synchronizer. SDFH has only an inverted output, so a chain inverts at every
+stage it passes.
+
+.. table:: Scan control
+
+   ============  ========  ==================================================
+   Port          Shift     Function
+   ============  ========  ==================================================
+   scan_en       1         selects the scan input of every scan flop and
+                           opens every clock gate through its test enable
+   test_mode     1         holds both reset synchronizer outputs inactive
+   scan_in[n]    data      first flop of chain n
+   scan_out[n]   data      last flop of chain n
+   ============  ========  ==================================================
+
+In mission mode ``scan_en`` and ``test_mode`` are held low.
 
 8 Floorplan
 ===========
@@ -1458,3 +1483,54 @@ rules below, and fails on any miss.
                                             flop in one chain and on scan_en, no plain
                                             flop left
    =======================================  ==========================================
+
+9 Sign-off
+==========
+
+9.1 Limits
+----------
+
+The sign-off limits are the specification's and are held in the locked
+limits file. The port budgets below count from the mean clock arrival at the
+registers. Every input is driven by BUFx2_ASAP7_75t_L and every output sees
+5 fF.
+
+.. table:: Port budgets
+
+   ======================  ===========  ============  ============================
+   Ports                   Mode         Budget        Of
+   ======================  ===========  ============  ============================
+   adc_a_*, adc_b_*        func         input 35%     689.6 ps
+   det_*                   func         output 45%    689.6 ps
+   fmt_*                   func         input 50%     689.6 ps
+   reg_*                   func         50%           4.0 ns
+   scan_*, test_mode       func         50%           the port's clock
+   every port              scan_shift   50%           10 ns
+   ======================  ===========  ============  ============================
+
+The other limits are a static IR drop of 3% per rail, signals on M1 to M7
+with the supply on M8 and M9, 2 mW per macro for power and IR, a cell
+ceiling of 160,000, and the workload's throughput of at least 1.96 output
+samples per cycle.
+
+9.2 Targets measured by the project
+-----------------------------------
+
+The project's own scripts measure the targets that the sign-off command does
+not. Each is listed below with its bound.
+
+.. table:: Own targets
+
+   ==================================  ===========================================
+   Target                              Bound
+   ==================================  ===========================================
+   utilization over the L              62%, scan flops at their own area
+   pin sides and macro orientation     section 8
+   scan chains                         16 chains, section 7, shifted end to end
+   SLVT share                          at most 32% of the cells
+   flops behind clock gates            at least 90%
+   idle standard-cell power            at most 15% of full load
+   single-reader standard-cell power   at most 60% of full load
+   loop latency                        at most 8 cycles, phase to update
+   four-state reset                    no control output unknown after reset
+   ==================================  ===========================================

@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Every run of the flow that decided something is listed below, newest last.
+The figures come from the flow's own reports at the stage reached (slow
+corner, 5% OCV, 20 ps setup uncertainty, scan flops and clock gates in).
+Runs before clock-tree synthesis use ideal clocks. A dash marks a figure the
+stage does not give. Area is standard-cell area from the stage's database.
+
+.. table:: Runs
+
+   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
+   Run   Stage       Change                                WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Util (%)  Record
+   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
+   P1    placement   first full run, 151.2 um box          -106.9     -0.40      met       1.03x     \-     \-        P1-P10
+   P2    placement   fences for readers and halves         -263.1     -90.1      met       10.5x     \-     \-        P1-P10
+   P3    placement   sizing keeps the threshold            -135.5     -50.0      met       10.7x     \-     \-        P1-P10
+   P4    placement   larger fences                         -171.4     -65.5      met       10.4x     \-     \-        P1-P10
+   P5    placement   fences on the halves only             -141.0     -36.9      met       5.7x      \-     \-        P1-P10
+   P6    placement   no fences                             -33.9      -2.33      met       1.02x     \-     \-        P1-P10
+   P7    placement   macros face their logic               -87.9      -14.9      met       1.01x     \-     \-        P1-P10
+   P8    placement   outline 151.74 / 67.77 um             -68.9      -4.01      met       1.01x     \-     \-        P1-P10
+   P10   placement   M5 and M6 straps at 2.7 um            -41.4      -3.37      met       1.02x     \-     63.5      P1-P10
+   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
+
+Overflow for placement runs is the placer's routing estimate of the top 1%
+of tiles, as a ratio of demand to capacity.
