@@ -179,7 +179,7 @@ register is not reset and holds its contents through a reset.
    ===========  ==================  ======  ======  =============
    Address      Name                Domain  Access  Reset value
    ===========  ==================  ======  ======  =============
-   0x000        ID                  reg     RO      0x4D54_0E01
+   0x000        ID                  reg     RO      0x4D54_1001
    0x001        SCRATCH             reg     RW      0x0000_0000
    0x002        PORT_STATUS         reg     RO      see 5.4
    0x010        CONTROL             sample  RW      0x0000_000C
@@ -210,7 +210,7 @@ register-domain reset does the same for ``SCRATCH``.
    Bits    Field            Value
    ======  ===============  =================================================
    31:16   DESIGN           0x4D54
-   15:8    TAPS             TAPS_PER_READER (14)
+   15:8    TAPS             TAPS_PER_READER (16)
    7:0     REVISION         0x01
    ======  ===============  =================================================
 
@@ -416,7 +416,7 @@ unless both readers' loops are frozen. Reads answer with ``reg_error``.
 ------------
 
 Each reader has 64 tap sets, one per set number ``{head, zone}``. A set is
-one 256-bit word. T is TAPS_PER_READER (14).
+one 256-bit word. T is TAPS_PER_READER (16).
 
 .. table:: Tap word
 

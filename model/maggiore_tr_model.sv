@@ -5,7 +5,7 @@
 module maggiore_tr_model
   import maggiore_tr_model_pkg::*;
 #(
-  parameter int TAPS_PER_READER = 14
+  parameter int TAPS_PER_READER = 16
 ) (
   input  logic        clk_sample,
   input  logic        rst_sample_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module equalizer #(
-  parameter int TAPS_PER_READER = 14
+  parameter int TAPS_PER_READER = 16
 ) (
   input  logic                          clk_a,
   input  logic                          clk_b,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module maggiore_tr #(
-  parameter int TAPS_PER_READER = 14
+  parameter int TAPS_PER_READER = 16
 ) (
   input  logic        clk_sample,
   input  logic        rst_sample_n,

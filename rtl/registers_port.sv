@@ -3,7 +3,7 @@
 // ============================================================================
 
 module registers_port #(
-  parameter int TAPS_PER_READER = 14
+  parameter int TAPS_PER_READER = 16
 ) (
   input  logic        clk,
   input  logic        reset,

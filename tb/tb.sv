@@ -26,7 +26,7 @@ module tb;
   localparam logic [11:0] TABLE_ADDRESS       = 12'h400;
   localparam logic [11:0] BROADCAST_ADDRESS   = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D54_0E01;
+  localparam logic [31:0] ID_VALUE = 32'h4D54_1001;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
