@@ -39,6 +39,7 @@ set region_utilization  0.70
 set pin_band            10.0
 set corner_clear        10.0
 set notch_clear         10.0
+set pin_clearance       0.2
 set sample_chains       15
 
 # ------------------------------------------------------------------------------
@@ -161,7 +162,8 @@ if {$stage eq "placed"} {
 # ------------------------------------------------------------------------------
 
 # The notch carries a hard placement blockage and an obstruction on every
-# routing and cut layer.
+# routing and cut layer. On the pin layers the obstruction may stop short of
+# the inner edges by the pin clearance.
 set blocked 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [box_um [$blockage getBBox]] eq [lmap v $notch {expr {double($v)}}]} {
@@ -175,8 +177,11 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} continue
   set found 0
   foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $layer
-        && [box_um [$obstruction getBBox]] eq [lmap v $notch {expr {double($v)}}]} {
+    if {[[$obstruction getBBox] getTechLayer] ne $layer} continue
+    lassign [box_um [$obstruction getBBox]] left bottom right top
+    if {$left == $notch_left && $bottom == $notch_bottom
+        && $right <= $notch_right && $right >= $notch_right - $pin_clearance - 0.001
+        && $top <= $notch_top && $top >= $notch_top - $pin_clearance - 0.001} {
       set found 1
     }
   }
