@@ -337,7 +337,11 @@ module registers_sample (
   // staging words
   always_ff @(posedge clk_busy) begin
     if (decode_write && hit_stage) begin
-      tapset_wdata[32*command_address[2:0] +: 32] <= command_wdata;
+      for (int word = 0; word < 8; word++) begin
+        if (command_address[2:0] == 3'(word)) begin
+          tapset_wdata[32*word +: 32] <= command_wdata;
+        end
+      end
     end else if (state == TAPSET && tapset_done && !command_store) begin
       tapset_wdata <= tapset_rdata;
     end
