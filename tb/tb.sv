@@ -241,13 +241,40 @@ module tb;
     end
   end
 
+  // longest run of cycles in which each reader holds the pairs back in the model
+  int longest_hold [2] = '{0, 0};
+
+  always @(negedge clk_sample)
+    for (int side = 0; side < 2; side++)
+      if (model.aligner.underflow_count[side] > longest_hold[side])
+        longest_hold[side] = model.aligner.underflow_count[side];
+
+  // most words held in each elastic buffer of the model
+  int deepest_backlog [2] = '{0, 0};
+
+  always @(negedge clk_sample)
+    for (int side = 0; side < 2; side++)
+      if (model.aligner.written[side] - model.aligner.fetched[side] > deepest_backlog[side])
+        deepest_backlog[side] = model.aligner.written[side] - model.aligner.fetched[side];
+
+  // drains of the model's aligner that begin with a slip pending
+  int pending_drains = 0;
+  bit draining_before = 0;
+
+  always @(negedge clk_sample) begin
+    if (model.aligner.draining && !draining_before && model.aligner.pending != 0)
+      pending_drains++;
+    draining_before = model.aligner.draining;
+  end
+
   // --------------------------------------------------------------------------
   // Register port master and protocol monitor
   // --------------------------------------------------------------------------
 
   int transfer_cycles;
-  bit port_checking = 1;
-  bit ack_before    = 0;
+  bit port_checking   = 1;
+  bit ack_before      = 0;
+  int reg_reset_edges = 0;
 
   // The master drives on the falling edge and everything is sampled 1 ns after the rising edge, so that no
   // gated clock inside the design races the bench.
@@ -263,7 +290,10 @@ module tb;
       if (reg_ack === 1'b1 && reg_error === 1'bx)
         fail("reg_error unknown with reg_ack");
     end
-    if (!rst_reg_n && reg_ack === 1'b1)
+    // The port's reset is registered once after its synchronizer, so reg_ack is judged from the second edge of
+    // a reset on. Before that it may still be a transfer's answer, or unknown after power-up.
+    reg_reset_edges = rst_reg_n ? 0 : reg_reset_edges + 1;
+    if (reg_reset_edges >= 2 && reg_ack === 1'b1)
       fail("reg_ack high during a register-domain reset");
     ack_before = (reg_ack === 1'b1);
   end
@@ -380,8 +410,9 @@ module tb;
         value = ((variant * 37 + j * 11 + reader * 5) % 61) - 30;
       word[14 * j +: 14] = 14'(value);
     end
-    word[239:224] = loop_gains;
-    word[247:240] = lms_steps;
+    // the gains differ between the readers and the steps between odd and even sets
+    word[239:224] = loop_gains + {4'(reader), 12'd0};
+    word[247:240] = lms_steps + {4'(variant % 2), 4'd0};
     return word;
   endfunction
 
@@ -540,6 +571,7 @@ module tb;
   // read gate low, loops frozen, register port busy
   task automatic test_idle();
     logic [31:0] data;
+    logic [31:0] pattern;
     bit          error;
     configure(0, 3);
     for (int round = 0; round < idle_rounds; round++) begin
@@ -556,6 +588,17 @@ module tb;
       expect_register(CONTROL_ADDRESS, model.read_register(CONTROL_ADDRESS), 32'hF);
       expect_register(SLICER_ADDRESS, model.read_register(SLICER_ADDRESS), 32'h7F7F);
       expect_register(ALIGN_ADDRESS, model.read_register(ALIGN_ADDRESS), 32'h000F_03FF);
+
+      // every configuration bit set and cleared, unnamed bits ignored and read as zero
+      pattern = 32'h5555_5555 << (round % 4);
+      if (round % 2 == 1)
+        pattern = ~pattern;
+      for (int index = 0; index < 6; index++)
+        write_register(CONTROL_ADDRESS + 12'(index), pattern ^ (32'h0101_0101 * index));
+      for (int index = 0; index < 6; index++)
+        expect_register(CONTROL_ADDRESS + 12'(index), model.read_register(CONTROL_ADDRESS + 12'(index)),
+                        32'hFFFF_FFFF);
+      expect_register(TAPSET_CMD_ADDRESS, model.read_register(TAPSET_CMD_ADDRESS), 32'hFFFF_FFFF);
       expect_register(TABLE_ADDRESS + 12'(16 * round + 1), model.read_register(TABLE_ADDRESS + 12'(16 * round + 1)),
                       32'hFFFF_FFFF);
       expect_register(TABLE_ADDRESS + 12'h200 + 12'(16 * round), model.read_register(TABLE_ADDRESS + 12'h200 +
@@ -695,6 +738,28 @@ module tb;
     expect_register(PORT_STATUS_ADDRESS, 32'd0, 32'h7);
     after_sample_reset();
     configure(0, 3);
+
+    // an access that starts with the channel idle and the sample domain in reset is refused at once
+    write_register(ACQ_LENGTH_ADDRESS, 32'd700);
+    fork
+      pulse_sample_reset(200);
+      begin
+        repeat (6)
+          @(posedge clk_reg);
+        read_register(PORT_STATUS_ADDRESS, data);
+        if (data[2:0] !== 3'b001)
+          fail($sformatf("PORT_STATUS reads %h in a sample reset with the channel idle", data));
+        expect_refused(1, ACQ_LENGTH_ADDRESS, 32'd900, 1);
+        repeat (3)
+          @(posedge clk_reg);
+        expect_register(PORT_STATUS_ADDRESS, 32'd1, 32'h7);
+      end
+    join
+    repeat (4)
+      @(posedge clk_reg);
+    expect_register(PORT_STATUS_ADDRESS, 32'd0, 32'h7);
+    after_sample_reset();
+    configure(0, 3);
     read_sector(1500, 0, 4);
     check_tapset(0, 4, "read after the resets");
   endtask
@@ -736,6 +801,11 @@ module tb;
     $display("PORT_STATUS after the register reset reads %h, answered in cycle %0d", data, transfer_cycles);
     if (error || data[1] !== 1'b1 || transfer_cycles > 6)
       fail($sformatf("PORT_STATUS after the register reset reads %h in cycle %0d", data, transfer_cycles));
+
+    // the release passes two synchronizer stages and a register, and the port then takes the request
+    if (transfer_cycles < 6)
+      fail($sformatf("the first transfer after the register reset answered in cycle %0d, before the release",
+                     transfer_cycles));
     access(0, SCRATCH_ADDRESS, 32'd0, data, error);
     if (error || data !== 32'd0)
       fail($sformatf("SCRATCH after the register reset reads %h", data));
@@ -856,11 +926,26 @@ module tb;
     check_tapset(0, 7, "cancelled store");
     check_tapset(1, 7, "store beside a cancelled one");
     check_tapset(1, 4, "write to another set during a read");
+
+    // the same for reader B
+    drive_gate(1, 0, 7);
+    sample_cycles(300);
+    write_tapset(1, 7, tap_word(1, 13));
+    if ((model.state_register() & 32'h8000) == 0)
+      fail("the model shows no cancelled store of reader B");
+    expect_register(STATE_ADDRESS, model.state_register(), 32'h003F_FBF7);
+    check_tapset(0, 2, "read of another set during a read");
+    sample_cycles(300);
+    drive_gate(0, 0, 7);
+    wait_idle();
+    check_tapset(1, 7, "cancelled store of reader B");
+    check_tapset(0, 7, "store beside a cancelled one of reader B");
   endtask
 
   task automatic test_tables();
-    logic [31:0] data;
-    logic [63:0] word;
+    logic [31:0]  data;
+    logic [63:0]  word;
+    logic [255:0] taps_word;
     configure(0, 3);
 
     // refused while the loops run
@@ -908,6 +993,21 @@ module tb;
     drive_gate(0, 0, 3);
     wait_idle();
 
+    // lane 1 of each reader on its own, while both loops are frozen
+    for (int table_index = 0; table_index < 4; table_index++) begin
+      word = sinc.words[24 + table_index] ^ (64'h0000_0000_0040_0001 << (10 * table_index));
+      write_register(TABLE_ADDRESS + 12'(256 * table_index + 48 + 2 * table_index), word[31:0]);
+      write_register(TABLE_ADDRESS + 12'(256 * table_index + 49 + 2 * table_index), word[63:32]);
+    end
+    for (int table_index = 0; table_index < 4; table_index++)
+      for (int half = 0; half < 2; half++)
+        for (int other = 0; other < 4; other++)
+          expect_register(TABLE_ADDRESS + 12'(256 * other + 48 + 2 * table_index + half),
+                          model.read_register(TABLE_ADDRESS + 12'(256 * other + 48 + 2 * table_index + half)),
+                          32'hFFFF_FFFF);
+    configure(0, 3);
+    read_sector(800, 0, 4);
+
     // restore and stream with the restored tables
     write_register(TABLE_ADDRESS + 12'd0, sinc.words[0][31:0]);
     write_register(TABLE_ADDRESS + 12'd1, sinc.words[0][63:32]);
@@ -917,7 +1017,44 @@ module tb;
     write_register(TABLE_ADDRESS + 12'h200 + 12'd81, sinc.words[40][63:32]);
     configure(0, 3);
     read_sector(1000, 0, 4);
+
+    // coefficients, frequencies, gains and steps at the ends of their ranges drive every datapath into saturation
+    for (int phase = 0; phase < 128; phase += 4) begin
+      word = loud_word(phase);
+      write_register(BROADCAST_ADDRESS + 12'(2 * phase), word[31:0]);
+      write_register(BROADCAST_ADDRESS + 12'(2 * phase + 1), word[63:32]);
+    end
+    for (int reader = 0; reader < 2; reader++) begin
+      taps_word = 256'd0;
+      for (int j = 0; j < 16; j++)
+        taps_word[14 * j +: 14] = (j % 2 == reader) ? 14'sd8150 : -14'sd8150;
+      taps_word[247:224] = 24'h00_0202;
+      write_tapset(reader, 5, taps_word);
+    end
+    threshold = 100;
+    level     = 120;
+    configure(0, 3, 524287, -524288, 0);
+    clear_status();
+    read_sector(2500, 0, 5);
+    expect_status("saturated read");
+    check_tapset(0, 5, "saturated read");
+    check_tapset(1, 5, "saturated read");
+    if (!model.status[1])
+      fail("no history overflow of reader B in the saturated read of the model");
   endtask
+
+  // each coefficient at 15/8 of the windowed sinc, within the 10-bit range
+  function automatic logic [63:0] loud_word(int phase);
+    logic [63:0] word;
+    int          value;
+    word = 64'd0;
+    for (int tap = 0; tap < 6; tap++) begin
+      value = int'($signed(sinc.words[phase][10 * tap +: 10])) * 15 / 8;
+      value = (value > 511) ? 511 : (value < -512) ? -512 : value;
+      word[10 * tap +: 10] = 10'(value);
+    end
+    return word;
+  endfunction
 
   // B's delay grows during the read, so the leading reader's buffer fills by the drift
   task automatic offset_read(int offset, int set, real drift_rate, int cycles);
@@ -926,10 +1063,12 @@ module tb;
     period_b = source.samples_per_symbol / (1.0 - drift_rate);
     configure(0, offset, 20972, int'((period_b - 1.0) * 1048576.0));
     clear_status();
+    deepest_backlog = '{0, 0};
     source.set_drift(drift_rate);
     read_sector(cycles, 0, set);
     source.set_drift(0.0);
-    $display("offset %0d: model STATUS %b", offset, model.status);
+    $display("offset %0d: model STATUS %b, at most %0d and %0d words buffered", offset, model.status,
+             deepest_backlog[0], deepest_backlog[1]);
     expect_status($sformatf("offset %0d", offset));
   endtask
 
@@ -975,6 +1114,34 @@ module tb;
     expect_status("history overflow of reader A");
     if (!model.status[0])
       fail("no history overflow of reader A in the model");
+
+    // slips stop at the drain, so short reads with a wild filter often end with a slip pending
+    configure(0, 3, 20972, 20972, 0);
+    clear_status();
+    pending_drains = 0;
+    for (int read = 0; read < 24; read++)
+      read_sector(150 + 5 * read, 0, 6);
+    expect_status("short reads with the filter's step at its largest");
+    $display("drains that began with a slip pending: %0d of 24", pending_drains);
+
+    // a reader at the top of its frequency range supplies too few samples and holds the pairs back
+    word = tap_word(1, 7);
+    word[239:224] = 16'hF0F0;
+    write_tapset(1, 7, word);
+    slow_read(0, 5, 8, 1500);
+    slow_read(1, 7, 8, 3000);
+    slow_read(1, 7, 4, 3000);
+  endtask
+
+  // The slow reader's kicks vary the spacing of its words, so the longest hold-back differs from read to read.
+  task automatic slow_read(int reader, int set, int fd_mu, int cycles);
+    configure(0, 3, reader == 0 ? 524287 : 20972, reader == 1 ? 524287 : 20972, fd_mu);
+    clear_status();
+    longest_hold[reader] = 0;
+    read_sector(cycles, 0, set);
+    expect_status($sformatf("reader %s at its highest frequency", reader == 0 ? "A" : "B"));
+    $display("reader %s at its highest frequency: pairs held back for up to %0d cycles in a row",
+             reader == 0 ? "A" : "B", longest_hold[reader]);
   endtask
 
   // sector ends of every parity, and read gates that rise during the drain or the store
@@ -1044,6 +1211,19 @@ module tb;
       loop_gains = setting[15:0];
     if ($value$plusargs("steps=%h", setting))
       lms_steps = setting[7:0];
+
+    // slicer settings differ between runs so that every bit of both fields is exercised
+    case (test)
+      "tables", "slip":        begin threshold = 45; level = 68; end
+      "offset", "reset_gated": begin threshold = 27; level = 75; end
+      default: ;
+    endcase
+
+    // large shifts, whose floor rounding drifts the taps, in runs that need no locked loop
+    if (test == "reset_sample" || test == "reset_reg") begin
+      loop_gains = {4'd12, 4'd5, 4'd9, 4'd3};
+      lms_steps  = {4'd12, 4'd9};
+    end
     start_up();
     run_test();
     finish_run();
