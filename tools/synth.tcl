@@ -54,7 +54,12 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $output/stages
+# The sample clock is built with 40 ps beyond its sign-off uncertainty, which
+# the scan swap, the wires and the clock tree take later. At the sign-off
+# figure alone the placed equalizer sums missed by 40 ps.
+set_clock_uncertainty -setup 60 [get_clocks clk_sample]
+
+synthesize -effort high -stages $output/stages
 
 # ------------------------------------------------------------------------------
 # Reports and netlist

@@ -41,3 +41,6 @@ SYNTHESIS_SUMMARY = grep -E "FLOW-040|PROOF-001"
 LAYOUT_EXE    = /usr/local/bin/laypnr
 LAYOUT_FLOW   = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# Timing repair on the routed database, with incremental routing
+ROUTED_REPAIR = $(LAYOUT_SCRIPT) tools/routed_repair.tcl
