@@ -9,12 +9,18 @@ FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES  = $(wildcard rtl/*.sv)
 FUNC_SDC   = constraints/maggiore_tr_func.sdc
+SHIFT_SDC  = constraints/maggiore_tr_scan_shift.sdc
 BUILD      = build/flow
 RESULTS    = $(BUILD)/results/asap7/$(DESIGN)/base
+STAMPS     = $(BUILD)/stamps
+VIEWS      = $(BUILD)/views
 PLACED_DEF = $(BUILD)/$(DESIGN)_placed.def
+FINAL_DEF  = $(BUILD)/$(DESIGN)_final.def
 FLOORPLAN_DEF_OUT = $(BUILD)/$(DESIGN)_floorplan.def
 
 include tools/tools.mk
+include tools/equivalence.mk
+include checks/checks.mk
 
 NOTCH_AREA = $(shell sed -n 's/^export NOTCH_AREA *= *//p' flow/config.mk)
 
@@ -25,9 +31,52 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW) \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place reports early checks clean
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
 
-all: place
+# Libraries of each corner for the views and reports, LVT and SLVT
+CORNER_KINDS = AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz \
+               SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz
+corner_libs  = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+               $(subst @,$(1),$(subst %,$(vt),$(CORNER_KINDS))))) \
+               $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+VIEW_LIBS_ss = $(call corner_libs,SS)
+VIEW_LIBS_ff = $(call corner_libs,FF)
+
+.PHONY: all synth floorplan place cts route final views image reports timing early checks signoff clean FORCE
+
+all: views
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# Each stage depends on a checksum of its own sources, and of its command
+# where that is set here, rather than on their dates, so that a fresh
+# checkout of unchanged files rebuilds nothing. A stamp is rewritten only when
+# its content changes.
+INPUTS_synth     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+COMMAND_synth    = $(SYNTHESIZE)
+INPUTS_floorplan = flow/config.mk flow/floorplan_setup.tcl flow/pins.tcl \
+                   flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+INPUTS_place     = flow/scan_stitch.tcl
+INPUTS_cts       = flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC)
+INPUTS_route     = flow/global_route.tcl
+INPUTS_eco       = tools/routed_repair.tcl
+INPUTS_final     = flow/final_report.tcl
+INPUTS_views     = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_abstract  = flow/abstract.tcl
+INPUTS_reports   = flow/report_placement.tcl flow/report_timing.tcl
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(INPUTS_$*); echo '$(COMMAND_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -35,18 +84,20 @@ all: place
 
 synth: $(RESULTS)/1_synth.odb
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	$(SYNTHESIS_SUMMARY) $(BUILD)/synth/synth.log
 
+# A netlist or SDC equal to the last one is not copied, so that the layout
+# stages keep their results.
 $(RESULTS)/1_2_yosys.v: $(BUILD)/synth/$(DESIGN).v
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/synth.sum
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cmp -s $(FUNC_SDC) $@ || cp $(FUNC_SDC) $@
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
@@ -57,19 +108,8 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk \
-                              flow/floorplan_setup.tcl flow/pins.tcl flow/floorplan.tcl \
-                              flow/scan_swap.tcl
-	$(ORFS) do-2_1_floorplan
-
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
-	$(ORFS) do-2_2_floorplan_macro
-
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
-	$(ORFS) do-2_3_floorplan_tapcell
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
-	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
 
 # ------------------------------------------------------------------------------
 # Placement: first placement, scan stitch, timing-driven placement, repair
@@ -77,15 +117,130 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 
-reports: $(RESULTS)/3_place.odb
+# ------------------------------------------------------------------------------
+# Clock tree, then timing repair against the built tree
+# ------------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# ------------------------------------------------------------------------------
+# Routing: global route with repair, detailed route, antennas, fill cells
+# ------------------------------------------------------------------------------
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt
+
+# The routed database is repaired on extracted wires before the fill cells go
+# in. The router's own result stays as 5_2_route_unrepaired.odb.
+ROUTED_HOLD_MARGIN = 5
+FLOW_DONT_USE = $(shell sed -n '/DONT_USE_CELLS *=/,/[^\\]$$/p' flow/config.mk | \
+                  sed 's/.*DONT_USE_CELLS *= *//; s/\\$$//' | tr -s ' \n' ' ')
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
+	LAYOUT_IN=$(RESULTS)/5_2_route_unrepaired.odb LAYOUT_OUT=$(RESULTS)/5_2_route.odb \
+	  LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
+	  $(ROUTED_REPAIR) > $(BUILD)/logs/routed_repair.log 2>&1 || (tail -20 $(BUILD)/logs/routed_repair.log; exit 1)
+	grep -E "^worst slack" $(BUILD)/logs/routed_repair.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database, reports and GDS
+# ------------------------------------------------------------------------------
+
+final: $(RESULTS)/6_final.gds $(FINAL_DEF)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(FINAL_DEF): $(RESULTS)/6_final.odb
+	LAYOUT_IN=$< LAYOUT_OUT=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, netlist, SDC of both modes, and the SPEF and Liberty model of
+# each corner. Each corner is written in a session of its own.
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+             $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_scan_shift.sdc \
+             $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+             $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	cp $(FUNC_SDC) $@
+
+$(VIEWS)/$(DESIGN)_scan_shift.sdc: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	cp $(SHIFT_SDC) $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb $(STAMPS)/abstract.sum
+	mkdir -p $(VIEWS)
+	LAYOUT_IN=$< VIEWS=$(VIEWS) DESIGN=$(DESIGN) NOTCH_AREA="$(NOTCH_AREA)" \
+	  $(LAYOUT_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
+
+# The Liberty models are timed from the SDC without its driving cells, which
+# would otherwise be counted into every arc.
+$(VIEWS)/timing.sdc: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb $(VIEWS)/timing.sdc
+	LAYOUT_IN=$< VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/timing.sdc VIEWS=$(VIEWS) DESIGN=$(DESIGN) \
+	  CORNER_LIBS="$(VIEW_LIBS_$*)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Reports and picture
+# ------------------------------------------------------------------------------
+
+reports: $(RESULTS)/3_place.odb $(STAMPS)/reports.sum
 	mkdir -p $(BUILD)/reports
 	LAYOUT_IN=$< REPORT_SDC=$(RESULTS)/3_place.sdc REPORT_LIBS="$(SYNTH_LIBS) $(SRAM_LIBS)" \
 	  NOTCH_AREA="$(NOTCH_AREA)" FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) flow/report_placement.tcl > $(BUILD)/reports/placement.rpt 2>&1
 	grep -A14 "Cells and area" $(BUILD)/reports/placement.rpt
+
+# Extracted slack of the final database, by mode and corner
+timing: $(foreach mode,func scan_shift,$(foreach corner,ss ff,$(BUILD)/reports/timing_$(mode)_$(corner).rpt))
+
+report_corner = $(lastword $(subst _, ,$(1)))
+report_mode   = $(patsubst %_$(call report_corner,$(1)),%,$(1))
+
+$(BUILD)/reports/timing_%.rpt: $(RESULTS)/6_final.odb $(STAMPS)/reports.sum
+	mkdir -p $(BUILD)/reports
+	LAYOUT_IN=$< REPORT_MODE=$(call report_mode,$*) REPORT_CORNER=$(call report_corner,$*) \
+	  REPORT_SDC=constraints/$(DESIGN)_$(call report_mode,$*).sdc REPORT_SPEF=$(BUILD)/reports/$*.spef \
+	  CORNER_LIBS="$(VIEW_LIBS_$(call report_corner,$*))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(LAYOUT_SCRIPT) flow/report_timing.tcl > $@ 2>&1
+	grep -E "^(worst|tns)" $@
+
+image: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(FINAL_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< IMAGE=$@ \
+	  openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Early sign-off and floorplan checks
@@ -106,5 +261,62 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit checks/floorplan_targets.tcl
 
+# Sign-off, then the project's own checks of the targets that sign-off does
+# not measure. Both run to the end, and either one failing fails the target.
+signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Sign-off groups run on every landing
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
+
+# The flow runs at full size through detailed routing
+CI_FLOW_TARGET = route
+
+FLOW_GATE_DIR = build/ci/flow_gate
+
+.PHONY: ci ci-signoff flow-gate
+
+# ------------------------------------------------------------------------------
+# Sequence
+# ------------------------------------------------------------------------------
+
+# Each step is a make call of its own, so that it sees the databases that the
+# step before it wrote. The first step that fails ends the run.
+CI_STEPS = ci-signoff $(CI_FLOW_TARGET) equivalence early checks flow-gate
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "$$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS)
+
+# Unconstrained endpoints, placement, supply nets, routing and slack of the
+# last stage reached, against signoff/pending
+flow-gate:
+	mkdir -p $(FLOW_GATE_DIR)
+	GATE_DIR=$(CURDIR)/$(FLOW_GATE_DIR) GATE_PENDING=$(CURDIR)/signoff/pending \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/checks/flow_gate.tcl \
+	  LOG_DIR=$(CURDIR)/$(FLOW_GATE_DIR) RUN_LOG_NAME_STEM=flow_gate run

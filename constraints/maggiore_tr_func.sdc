@@ -132,3 +132,19 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_sample]
 set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_reg]
 # No hold requirement across the clocks.
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_reg]
+
+# ------------------------------------------------------------------------------
+# Test controls in mission mode
+# ------------------------------------------------------------------------------
+
+if {[info exists ::SIGNOFF_MODE]} {
+  # The SoC's test controller holds scan_en and test_mode low in mission mode
+  # and changes them only with the clocks at the 100 MHz shift rate, where the
+  # scan_shift mode times them.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # The layout flow leaves both ports free, so that the shift and scan-enable
+  # paths get hold repair. Their setup at the mission period is no
+  # requirement, for the reason above, and is left to the scan_shift mode.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -1276,7 +1276,9 @@ In mission mode ``scan_en`` and ``test_mode`` are held low.
 The block is an L: a square bounding box less its south-west corner, which
 the analog front end owns. The notch carries a hard placement blockage and an
 obstruction on every routing and cut layer, the power grid's included, and no
-row crosses it. The row whose lower rail lies on the notch's top edge is
+row crosses it. On M4, M5 and V4 the obstruction stops 0.2 um short of the
+notch's inner edges, because the ADC and clock pins lie on those edges and an
+obstruction that touches a pin is a short to the router. The row whose lower rail lies on the notch's top edge is
 removed as well, because that rail would be cut by the obstruction. Signals
 route on M2 to M7 (cell pins on M1), clocks on M4 to M7, and M8 and M9 carry
 only the power mesh.
@@ -1290,22 +1292,23 @@ area of the L. With A the L area at 62% and the notch a fifth of the box, the
 box side is S = sqrt(A / 0.8) and the notch side N = S sqrt(0.2). The box is
 rounded to 0.54 um (two rows) and the notch to 0.27 um, so that the notch's
 edges fall on the row and site grid of a core inset by 1.08 um. The table
-below gives the derivation from the synthesized netlist. The outline is
-frozen at RTL freeze and is derived again from the frozen netlist.
+below gives the derivation from the synthesized netlist at
+TAPS_PER_READER = 16, with which the RTL is frozen.
 
 .. table:: Outline derivation
 
    ======================================  ================================
    Quantity                                Value
    ======================================  ================================
-   Standard cells after synthesis          42,951 cells, 5,981 um2
-   Scan swap of 5,906 flops                +431 um2
-   Standard cells with scan flops          6,412 um2
+   Standard cells after synthesis          45,639 cells, 6,397 um2
+   Scan swap of 6,187 flops                +451 um2
+   Standard cells with scan flops          6,848 um2
    SRAM macros (eight)                     5,025 um2
-   L area for 62%                          18,446 um2
-   Bounding box                            151.74 x 151.74 um
-   Notch                                   67.77 x 67.77 um (19.9%)
-   L area as built                         18,432 um2
+   L area for 62%                          19,150 um2
+   Bounding box                            154.44 x 154.44 um
+   Notch                                   69.12 x 69.12 um (20.0%)
+   L area as built                         19,074 um2
+   Utilization as built                    62.2%
    Core inset                              1.08 um
    ======================================  ================================
 
@@ -1321,12 +1324,12 @@ corner, where the elastic buffers and the aligner sit.
    ==========  ==================================  ===================================
    Region      Bounds (um)                         Contents
    ==========  ==================================  ===================================
-   West arm    x 0 to 67.77, y 67.77 to 151.74     u_tr_a and its tables, tap set A,
+   West arm    x 0 to 69.12, y 69.12 to 154.44     u_tr_a and its tables, tap set A,
                                                    part of the register port
-   South arm   x 67.77 to 151.74, y 0 to 67.77     u_tr_b and its tables, most of the
+   South arm   x 69.12 to 154.44, y 0 to 69.12     u_tr_b and its tables, most of the
                                                    aligner, reader A's equalizer half
-   Body        x 67.77 to 151.74, y 67.77 to       elastic buffers at the inner corner,
-               151.74                              reader B's equalizer half, control
+   Body        x 69.12 to 154.44, y 69.12 to       elastic buffers at the inner corner,
+               154.44                              reader B's equalizer half, control
                                                    and register port on the north
                                                    edge, output stage on the east
                                                    edge, tap set B
@@ -1336,25 +1339,28 @@ The readers follow their ADC pins and tables: u_tr_a lies wholly in the west
 arm and u_tr_b three quarters in the south arm. The equalizer halves are not
 fenced. Their widest connections are the tap words to control and the partial
 sums to the output stage, not the 16-bit sample streams, and the placer puts
-them where these are short, in the south arm's inner end and the body. No
-region may exceed 70% after placement. The table below gives the cells and
-area of each unit by region after the trial placement, macros included.
+them where these are short, in the south arm's inner end and the body. The
+placement density is 0.60, because at 0.68 the placer split one half between
+the west arm and the body, across the inner corner, and its adder trees then
+ran over long wires. No region may exceed 70% after placement. The table below
+gives the cells and area of each unit by region after placement, macros
+included.
 
 .. table:: Cells and area by unit and region after placement (cells / um2)
 
    ======================  ===============  ===============  ===============
    Unit                    West arm         South arm        Body
    ======================  ===============  ===============  ===============
-   u_tr_a                  4,627 / 1,404    0                0
-   u_tr_b                  1,269 / 175      3,334 / 1,230    0
-   u_aligner               419 / 75         5,493 / 870      814 / 613
-   u_equalizer.u_half_a    16 / 4           7,005 / 1,043    3,065 / 465
-   u_equalizer.u_half_b    315 / 48         58 / 11          9,690 / 1,459
-   u_equalizer, output     1 / 0            26 / 4           744 / 105
-   u_control               592 / 1,652      7 / 0            1,074 / 1,731
-   u_registers             1,444 / 255      30 / 5           973 / 187
-   top level               1,141 / 77       1,542 / 112      2,741 / 177
-   Utilization             64.8%            57.6%            67.2%
+   u_tr_a                  4,393 / 1,385    0                0
+   u_tr_b                  973 / 136        3,341 / 1,241    69 / 10
+   u_aligner               70 / 13          5,352 / 900      985 / 623
+   u_equalizer.u_half_a    0                8,557 / 1,269    2,929 / 462
+   u_equalizer.u_half_b    2,934 / 434      46 / 7           8,633 / 1,300
+   u_equalizer, output     0                69 / 11          667 / 98
+   u_control               644 / 1,661      0                1,067 / 1,745
+   u_registers             1,114 / 199      53 / 7           1,300 / 243
+   top level               1,172 / 78       1,443 / 88       2,453 / 150
+   Utilization             66.2%            59.7%            63.6%
    ======================  ===============  ===============  ===============
 
 8.3 Macros
@@ -1366,22 +1372,26 @@ parallel to the M5 straps above it. Each macro's pin edge faces the logic it
 serves, and a band of 10 um along that edge holds no other macro, for the
 hold buffers of its inputs. No macro lies within 10 um of the notch's edges
 or in the 10 um square at the inner corner, and the tap sets sit on the
-north edge, away from the inner corner. The macros are placed as listed
-below (lower left corner).
+north edge, away from the inner corner. Every wire between the two arms
+passes the inner corner, so elastic buffer A stands 20 um east of it. At
+10 um the global route overflowed along its pin edge. Reader B's side of the
+aligner is placed east of buffer B, which therefore faces east. No row lies within
+4 um of a macro's side or 2 um of its top and bottom. The macros are placed
+as listed below (lower left corner).
 
 .. table:: Macro placement
 
    ============================  ===================  ======  ================  ==============
    Instance                      Macro                Orient  Location (um)     Pins face
    ============================  ===================  ======  ================  ==============
-   u_tr_a.u_table_0.u_macro      fakeram7_128x64      MY      1.08, 77.81       east, u_tr_a
-   u_tr_a.u_table_1.u_macro      fakeram7_128x64      MY      1.08, 101.57      east, u_tr_a
-   u_tr_b.u_table_0.u_macro      fakeram7_128x64      R0      105.56, 1.10      west, u_tr_b
-   u_tr_b.u_table_1.u_macro      fakeram7_128x64      R0      105.56, 24.86     west, u_tr_b
-   u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    R0      77.77, 72.82      west, aligner
-   u_aligner.u_buffer_b.u_macro  fakeregfile_64x64    R0      106.13, 72.82     west, aligner
-   u_control.u_tapset_a.u_macro  fakeram7_64x256      MY      29.96, 103.87     east, control
-   u_control.u_tapset_b.u_macro  fakeram7_64x256      R0      117.41, 103.87    west, control
+   u_tr_a.u_table_0.u_macro      fakeram7_128x64      MY      1.08, 79.15       east, u_tr_a
+   u_tr_a.u_table_1.u_macro      fakeram7_128x64      MY      1.08, 102.91      east, u_tr_a
+   u_tr_b.u_table_0.u_macro      fakeram7_128x64      R0      107.51, 1.10      west, u_tr_b
+   u_tr_b.u_table_1.u_macro      fakeram7_128x64      R0      107.51, 24.86     west, u_tr_b
+   u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    R0      89.12, 74.16      west, aligner
+   u_aligner.u_buffer_b.u_macro  fakeregfile_64x64    MY      117.48, 74.16     east, aligner B
+   u_control.u_tapset_a.u_macro  fakeram7_64x256      MY      29.96, 106.56     east, control
+   u_control.u_tapset_b.u_macro  fakeram7_64x256      R0      120.11, 106.56    west, control
    ============================  ===================  ======  ================  ==============
 
 8.4 Pins
@@ -1398,13 +1408,13 @@ detector.
    =====================================  ===========================  =====  ======================
    Group                                  Edge                         Layer  Span (um)
    =====================================  ===========================  =====  ======================
-   adc_a_data[0..11]                      notch top, y = 67.77         M5     x 22.9 to 44.9
-   clk_sample                             notch top, inner corner      M5     x 65.8
-   adc_b_data[0..11]                      notch right, x = 67.77       M4     y 22.9 to 44.9
-   det_data[0..15], det_valid[0..1]       east                         M4     y 73.8 to 90.8
-   fmt_read_gate, fmt_head, fmt_zone      east                         M4     y 93.8 to 99.8
-   scan_in, scan_out, scan_en, test_mode  north                        M5     x 7.6 to 60.7
-   rst_sample_n, rst_reg_n, clk_reg,      north                        M5     x 68.3 to 113.8
+   adc_a_data[0..11]                      notch top, y = 69.12         M5     x 23.6 to 45.6
+   clk_sample                             notch top, inner corner      M5     x 67.1
+   adc_b_data[0..11]                      notch right, x = 69.12       M4     y 23.6 to 45.6
+   det_data[0..15], det_valid[0..1]       east                         M4     y 75.1 to 92.1
+   fmt_read_gate, fmt_head, fmt_zone      east                         M4     y 95.1 to 101.1
+   scan_in, scan_out, scan_en, test_mode  north                        M5     x 7.7 to 61.8
+   rst_sample_n, rst_reg_n, clk_reg,      north                        M5     x 69.5 to 115.8
    reg_* (request, address, data, ack)
    =====================================  ===========================  =====  ======================
 
@@ -1451,7 +1461,7 @@ the last flop's QN, so every chain inverts.
    Chains    Clock       Flops                  Ports
    ========  ==========  =====================  ==============
    0 to 14   clk_sample  clk_sample flops, in   scan_in[0..14]
-                         equal runs (385, 386)  scan_out[0..14]
+                         equal runs (404)       scan_out[0..14]
    15        clk_reg     every clk_reg flop     scan_in[15]
                          (127)                  scan_out[15]
    ========  ==========  =====================  ==============
@@ -1470,7 +1480,9 @@ rules below, and fails on any miss.
    Utilization over the L, floorplan        62% within 1.5 points
    Utilization over the L, placed           at most 72%
    Notch                                    hard blockage, obstruction on every
-                                            routing and cut layer, no row or instance
+                                            routing and cut layer (on M4, M5 and V4
+                                            up to 0.2 um short of the inner edges),
+                                            no row or instance
    Macros near the notch or inner corner    none within 10 um
    Band along a macro's pin edge            10 um, inside the die, no macro
    Macro orientation                        R0, MY, MX or R180, pin edge towards the
@@ -1483,6 +1495,65 @@ rules below, and fails on any miss.
                                             flop in one chain and on scan_en, no plain
                                             flop left
    =======================================  ==========================================
+
+
+8.8 Clock tree
+--------------
+
+clk_sample enters at the notch's inner corner, near the middle of the L.
+The ten gates on its root net, the eight unit gates of section 6.1, the
+controller's tap-word gate and the register executor's busy gate, are set in
+two rows 4 um east and 4 um north of the root pin before the tree is built,
+so that every unit's subtree starts at the root. Group gates are placed by
+the placer next to the registers that they drive. The tree builder then
+buffers the root net and the output of every gate, with the sinks
+clustered. clk_reg enters on the north edge and has a tree of its own for
+the register port and its gated data registers.
+
+The SRAM clock pins are taken off their nets before the tree is built, so
+that the tree builder does not give the macros a tree of their own. After
+the tree each macro gets a BUFx4f of its own beside its clock pins, fed from
+the subtree of the gate that clocked it, so that a macro still stops with
+its unit. Of the nets in that subtree, the one that brings the macro's clock
+pin nearest the mean register arrival at FF less 40 ps is taken, each
+candidate being timed in turn. The early clock gives the macro inputs part
+of their 50 ps hold and costs the address paths into the macros the same
+setup. The elastic buffers' unit gates are themselves late in the tree, so
+those two macros are clocked near the mean, and their input hold is met by
+hold buffers.
+
+The port budgets count from the mean register arrival, so the registers on
+port paths are kept near it. The registers in the fan-out of an input or the
+fan-in of an output (clocks, resets, scan_en and test_mode aside) that the
+tree clocks more than 10 ps after the mean at SS are taken, by the leaf net
+that clocks them, onto a BUFx4f of their own beside them. The buffer is fed
+from the net above that leaf which brings them nearest the mean, never
+across a gate or an odd number of inverters. Moving such registers onto
+upper nets directly, without the buffer, left clock pins with a slew of
+204 ps at TT against the limit of 60 ps.
+
+Once the tree is built, the constraints are read again, so that the port
+budgets count from the mean register arrival of the built tree. Setup and
+hold are repaired at SS and FF after the tree, hold to 10 ps beyond zero,
+and again on the global route and on the extracted routed database, hold
+there to 5 ps. The arrivals after the tree, on placement parasitics, are
+listed below. On the extracted layout the mean register arrival is 253 ps
+at SS and 144 ps at FF, the spread of the register arrivals 100 ps, and the
+worst clock-pin slew 30 ps at TT.
+
+.. table:: Clock arrival after the tree (ps)
+
+   ==================================  ======  ======
+   Sinks                               SS      FF
+   ==================================  ======  ======
+   clk_sample registers, mean          257.0   146.1
+   u_tr_a tables                       184.0   104.9
+   u_tr_b tables                       207.5   108.3
+   u_control tap set A                 158.7   91.3
+   u_control tap set B                 135.6   83.3
+   u_aligner elastic buffer A          261.4   135.9
+   u_aligner elastic buffer B          219.1   115.9
+   ==================================  ======  ======
 
 9 Sign-off
 ==========

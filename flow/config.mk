@@ -52,9 +52,9 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/maggiore_tr_func.sdc
 
 # Bounding box and notch for 62% utilization over the L, counting scan flops
 # at their own area. The core is inset by four rows for the rails and end caps.
-export DIE_AREA   = 0 0 151.74 151.74
-export CORE_AREA  = 1.08 1.08 150.66 150.66
-export NOTCH_AREA = 0 0 67.77 67.77
+export DIE_AREA   = 0 0 154.44 154.44
+export CORE_AREA  = 1.08 1.08 153.36 153.36
+export NOTCH_AREA = 0 0 69.12 69.12
 
 export FOOTPRINT_TCL      = $(FLOW_SETTINGS)/pins.tcl
 export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS)/floorplan_setup.tcl
@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER     = M7
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_X   = 4
 export MACRO_ROWS_HALO_Y   = 2
 
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
@@ -79,10 +79,51 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.68
+# At 0.68 the timing-driven placer split one equalizer half between the west
+# arm and the body, and its adder trees missed by 128 ps. At 0.60 both halves
+# stay in the south arm and the body.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing is repaired in the hook, once the SRAM clocks are back on the tree
+# and the SDC has been read again against it.
+export PRE_CTS_TCL            = $(FLOW_SETTINGS)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_SETTINGS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)
+
+# Times in ps. Hold is repaired 10 ps beyond zero at both corners, for the
+# difference between the flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# SRAM clock pins go on the register tree at this many ps before the mean
+# register arrival at the fast corner.
+export SRAM_CLOCK_LEAD = 40
+
+# Registers on port paths more than this many ps late at the slow corner
+# are moved up the tree towards the mean arrival.
+export PORT_CLOCK_BOUND = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_report.tcl

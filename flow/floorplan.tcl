@@ -18,9 +18,23 @@ lassign $notch notch_left notch_bottom notch_right notch_top
 # layer, the power grid included.
 odb::dbBlockage_create $block {*}$notch
 
+# The ADC and clock pins sit on the notch's inner edges, M5 on the top edge
+# and M4 on the right edge. On those layers, and on V4 between them, the
+# obstruction stops 0.2 um short of the pin edge, because an obstruction that
+# touches a pin is a short and an end-of-line fault to the router. A layer
+# keeps its full extent along the edge that it could run beside.
+set clearance [expr {round(0.2 * $unit)}]
+set short_top   [list $notch_left $notch_bottom $notch_right [expr {$notch_top - $clearance}]]
+set short_right [list $notch_left $notch_bottom [expr {$notch_right - $clearance}] $notch_top]
+set short_both  [list $notch_left $notch_bottom [expr {$notch_right - $clearance}] [expr {$notch_top - $clearance}]]
+
 foreach layer [$tech getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer {*}$notch
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  switch [$layer getName] {
+    M4      { odb::dbObstruction_create $block $layer {*}$short_right }
+    M5      { odb::dbObstruction_create $block $layer {*}$short_top }
+    V4      { odb::dbObstruction_create $block $layer {*}$short_both }
+    default { odb::dbObstruction_create $block $layer {*}$notch }
   }
 }
 

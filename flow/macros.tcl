@@ -75,15 +75,19 @@ set x [expr {$size - $edge - $tapset_width}]
 place_sram fakeram7_64x256 *u_control*u_tapset_b* $x $y R0
 
 # ------------------------------------------------------------------------------
-# Elastic buffers: beyond the inner corner, pins west
+# Elastic buffers: beyond the inner corner
 # ------------------------------------------------------------------------------
 
-# The aligner sits at the inner corner and along the south arm's inner end, so
-# both buffers face west and south-west towards it. Half the corner clearance
-# above the notch keeps them below the tap sets.
+# The aligner sits at the inner corner and along the south arm's inner end,
+# and buffer A faces west towards it. Every wire between the two arms passes
+# the inner corner, so buffer A stands twice the corner clearance east of it.
+# At one clearance the global route overflowed along its pin edge. Half the
+# corner clearance above the notch keeps both buffers below the tap sets.
 set y [expr {$notch + $corner / 2}]
-set x [expr {$notch + $corner}]
+set x [expr {$notch + 2 * $corner}]
 place_sram fakeregfile_64x64 *u_aligner*u_buffer_a* $x $y R0
 
+# Reader B's side of the aligner is placed east of buffer B, so its pins face
+# east, with the clear band beyond them.
 set x [expr {$x + $buffer_width + 2 * $band}]
-place_sram fakeregfile_64x64 *u_aligner*u_buffer_b* $x $y R0
+place_sram fakeregfile_64x64 *u_aligner*u_buffer_b* $x $y MY

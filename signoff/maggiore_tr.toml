@@ -48,3 +48,73 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sample_n"]
+to     = ["u_reset_sync_sample.first_stage", "u_reset_sync_sample.second_stage"]
+modes  = ["func"]
+reason = "asserted asynchronously at the pin and released through the two-flop reset synchronizer of clk_sample"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reset_sync_reg.first_stage", "u_reset_sync_reg.second_stage"]
+modes  = ["func"]
+reason = "asserted asynchronously at the pin and released through the two-flop reset synchronizer of clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_port.channel_request", "u_registers.u_sample.channel_ack"]
+reason = "levels of the four-phase request channel, each taken by a two-flop sync_bit in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reset_sample"]
+to     = ["u_registers.u_port.u_sync_reset.first_stage"]
+reason = "level of the sample domain's reset, taken by the port's two-flop sync_bit so that it can answer at once with reg_error"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_port.channel_write", "u_registers.u_port.channel_address",
+          "u_registers.u_port.channel_wdata"]
+to     = ["u_registers.u_sample.command_write", "u_registers.u_sample.command_address",
+          "u_registers.u_sample.command_wdata"]
+reason = "held stable while the request is high and taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_sample.channel_rdata", "u_registers.u_sample.channel_error"]
+to     = ["u_registers.u_port.reg_rdata", "u_registers.u_port.reg_error"]
+reason = "held stable while the acknowledge is high and taken only after the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "aligner"
+text   = ["end else if (stall_a != 4'd8) begin", "end else if (stall_b != 4'd8) begin"]
+reason = "A loop steps under 1.5 samples per symbol and kicks under half a sample per cycle, so each reader issues about one symbol per cycle at its slowest, and a side holds the pairs back for four or five cycles in a row at most. Four were seen in the slip run with one reader at the top of its frequency range. The count never reaches 8, and the underflow status that it feeds is never set from the ports."
+
+[[coverage.exclude]]
+module = "registers_sample"
+text   = ["if (command_write && hit_state) begin", "if (!command_write && hit_broadcast) begin"]
+reason = "The register port refuses STATE writes and broadcast-window reads without a crossing (Maggiore-TR interface, section 4.2), so no such request reaches the sample side's decoder."
+
+[[coverage.exclude]]
+module = "eq_output"
+text   = ["fill_count <= pair_valid[0] ? 1 : 0;"]
+reason = "The controller loads a set only from idle, after a reset or after a drain that has seen the aligner empty and the equalizer not busy, so no pair is presented in the cycle of a load."
+
+# ------------------------------------------------------------------------------
+# Retimed registers
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_aligner.u_filter.*", "u_aligner.slip_ahead", "u_aligner.slip_behind"]
+reason    = "synthesis folds the fractional filter's coefficient registers into its product registers; the equivalence proof of the final layout netlist against the RTL passes (make equivalence)"

@@ -1,0 +1,64 @@
+# ==============================================================================
+# cts_setup.tcl  Unit gates to the root, SRAM clocks held out
+# ==============================================================================
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+set root_net [[$block findBTerm clk_sample] getNet]
+set root_box [[lindex [[$block findBTerm clk_sample] getBPins] 0] getBBox]
+set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y   [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+
+# ------------------------------------------------------------------------------
+# Unit gates at the root
+# ------------------------------------------------------------------------------
+
+# The gates on the root net stop whole units. They are set in two rows just
+# inside the body, north-east of the inner corner, so that each unit's
+# subtree starts from the root and the gates' own skew stays small.
+set unit_gates {}
+foreach pin [$root_net getITerms] {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+    lappend unit_gates $inst
+  }
+}
+set unit_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates]
+
+set gate_step_x [expr {round(1.62 * $unit)}]
+set gate_step_y [expr {round(0.54 * $unit)}]
+set gate_x0     [expr {$root_x + round(4.0 * $unit)}]
+set gate_y0     [expr {$root_y + round(4.0 * $unit)}]
+set index 0
+foreach inst $unit_gates {
+  set column [expr {$index / 2}]
+  set row    [expr {$index % 2}]
+  $inst setLocation [expr {$gate_x0 + $column * $gate_step_x}] [expr {$gate_y0 + $row * $gate_step_y}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts "Clock plan: [llength $unit_gates] unit gates placed at the root"
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins held out of the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well apart from the registers. Their clock pins are taken off here and hung
+# on the register tree after it is built, at a point about 40 ps early.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "CLOCK" && [[$pin getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lappend ::sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [$net getName]]
+    $pin disconnect
+  }
+}
+puts "Clock plan: [llength $::sram_clock_pins] SRAM clock pins held out"
