@@ -29,7 +29,20 @@ stage does not give. Area is standard-cell area from the stage's database.
    P7    placement   macros face their logic               -87.9      -14.9      met       1.01x     \-     \-        P1-P10
    P8    placement   outline 151.74 / 67.77 um             -68.9      -4.01      met       1.01x     \-     \-        P1-P10
    P10   placement   M5 and M6 straps at 2.7 um            -41.4      -3.37      met       1.02x     \-     63.5      P1-P10
+   P11   placement   synthesis 40 ps inside the margin     +4.9       0          met       \-        \-     \-        R11-R13
+   R12   route       clock tree, routing, final            +12.9      0          met       77 tr     0      \-        R11-R13
+   R13   route       buffer A off the inner corner         \-         \-         met       37 tr     0      \-        R11-R13
+   P14   placement   TAPS_PER_READER = 16                  -127.9     -3.13      met       \-        \-     \-        R14-R16
+   R15   final       placement density 0.60                +13.9      0          +9.0      31 tr     0      \-        R14-R16
+   R16   final       outline from the 16-tap netlist       +9.9       0          -15.6     34 tr     0      62.2      R14-R16
+   R17   final       routed repair, port registers         +14.8      0          +10.4     \-        0      \-        R17-R19
+   R18   final       elastic buffer B turned to MY         +15.4      0          +3.1      10 tr     0      \-        R17-R19
+   R19   final       every change above                    +19.6      0          +9.2      21 tr     0      62.2      R17-R19
    ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
-of tiles, as a ratio of demand to capacity.
+of tiles, as a ratio of demand to capacity. For routed runs it is the
+global router's overflow in tracks (every such edge still had free tracks
+in a neighbouring layer). Slack of R15 and R19 is sign-off's (func SS setup,
+FF hold). Slack of R16 to R18 is the flow's own extraction of the final
+database. R12 and R13 were run at 14 taps.
