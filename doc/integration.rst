@@ -52,18 +52,18 @@ follow at an even pitch of about 2 um.
 
 .. table:: Pin order at the front end and the detector
 
-   ====================  ==========================  =============  =============
-   Pins                  Edge                        From           To
-   ====================  ==========================  =============  =============
-   adc_a_data[0..11]     notch top edge, y = 69.12   x = 23.56      x = 45.56
-   adc_b_data[0..11]     notch right edge, x = 69.12 y = 23.56      y = 45.56
-   clk_sample            notch top edge, y = 69.12   x = 67.12      x = 67.12
-   det_data[0..15],      east edge, x = 154.44       y = 75.12      y = 92.12
+   ====================  ============================  =============  =============
+   Pins                  Edge                          From           To
+   ====================  ============================  =============  =============
+   adc_a_data[0..11]     notch top edge, y = 69.12     x = 23.56      x = 45.56
+   adc_b_data[0..11]     notch right edge, x = 69.12   y = 23.56      y = 45.56
+   clk_sample            notch top edge, y = 69.12     x = 67.12      x = 67.12
+   det_data[0..15],      east edge, x = 154.44         y = 75.12      y = 92.12
    det_valid[0..1]
-   fmt_read_gate,        east edge, x = 154.44       y = 95.12      y = 101.12
+   fmt_read_gate,        east edge, x = 154.44         y = 95.12      y = 101.12
    fmt_head[0..2],
    fmt_zone[0..2]
-   ====================  ==========================  =============  =============
+   ====================  ============================  =============  =============
 
 The ADC pins are on M5 (reader A) and M4 (reader B), the detector and
 sideband pins on M4. The scan ports, both resets, ``clk_reg`` and the
