@@ -46,8 +46,8 @@ them is an estimate and carries a 10% derate.
 ===========
 
 The pins of the front end and the detector are placed by ``flow/pins.tcl``
-in the order below. Positions are in um from the south-west corner of the
-bounding box. Bit 0 of each bus is at the first position and the bits
+in the order below. Positions are the pin centres in um from the south-west
+corner of the bounding box, read from the final DEF of run R19. Bit 0 of each bus is at the first position and the bits
 follow at an even pitch of about 2 um.
 
 .. table:: Pin order at the front end and the detector
@@ -55,12 +55,12 @@ follow at an even pitch of about 2 um.
    ====================  ============================  =============  =============
    Pins                  Edge                          From           To
    ====================  ============================  =============  =============
-   adc_a_data[0..11]     notch top edge, y = 69.12     x = 23.56      x = 45.56
-   adc_b_data[0..11]     notch right edge, x = 69.12   y = 23.56      y = 45.56
+   adc_a_data[0..11]     notch top edge, y = 69.12     x = 23.58      x = 45.56
+   adc_b_data[0..11]     notch right edge, x = 69.12   y = 23.58      y = 45.56
    clk_sample            notch top edge, y = 69.12     x = 67.12      x = 67.12
-   det_data[0..15],      east edge, x = 154.44         y = 75.12      y = 92.12
+   det_data[0..15],      east edge, x = 154.44         y = 75.13      y = 92.12
    det_valid[0..1]
-   fmt_read_gate,        east edge, x = 154.44         y = 95.12      y = 101.12
+   fmt_read_gate,        east edge, x = 154.44         y = 95.10      y = 101.10
    fmt_head[0..2],
    fmt_zone[0..2]
    ====================  ============================  =============  =============
