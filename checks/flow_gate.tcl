@@ -91,8 +91,52 @@ if {$stage eq ""} {
 set clock_tree [expr {$stage ne "3_place"}]
 set routed     [expr {$stage in {5_route 6_final}}]
 
-load_design $stage.odb $stage.sdc
+# The design is loaded with no constraints, and the project's own file is
+# read once the parasitics are in, as sign-off reads its mission mode: test
+# controls held low and, after the tree, port delays counted from the mean
+# clock arrival, which at_mean_arrival takes from the timed clock tree.
+set unconstrained $output/no_constraints.sdc
+close [open $unconstrained w]
+set depth [llength [file split $results]]
+set relative [file join {*}[lrepeat [expr {$depth - 1}] ..] \
+  {*}[lrange [file split [file normalize $unconstrained]] 1 end]]
+load_design $stage.odb $relative
 set block [ord::get_db_block]
+
+# Extracted wires reach the timer only through a SPEF, read for each corner.
+set parasitics ""
+if {$stage eq "6_final" && [file exists $results/6_final.spef]} {
+  set parasitics $results/6_final.spef
+} elseif {$routed} {
+  # Opens are a fault of their own below, so extraction takes them as they
+  # are and the slack is still judged.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  set parasitics $output/$stage.spef
+  write_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
+proc read_parasitics {path} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $path
+  }
+}
+if {$parasitics ne ""} {
+  read_parasitics $parasitics
+}
+
+set ::SIGNOFF_MODE func
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(GATE_SDC)
+
+# A load that the constraints set after the parasitics is timed only once
+# they are read again.
+if {$parasitics ne ""} {
+  read_parasitics $parasitics
+}
 
 # ------------------------------------------------------------------------------
 # Unconstrained endpoints
@@ -225,16 +269,6 @@ if {$routed} {
 # Setup and hold slack
 # ------------------------------------------------------------------------------
 
-if {$stage eq "6_final" && [file exists $results/6_final.spef]} {
-  read_spef $results/6_final.spef
-} elseif {$routed} {
-  # Opens are a fault of their own above, so extraction takes them as they
-  # are and the slack is still judged.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-} else {
-  estimate_parasitics -placement
-}
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
