@@ -66,6 +66,8 @@ INPUTS_place     = flow/scan_stitch.tcl
 INPUTS_cts       = flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC)
 INPUTS_route     = flow/global_route.tcl
 INPUTS_eco       = tools/routed_repair.tcl
+INPUTS_port_skew = flow/port_skew_eco.tcl flow/global_route.tcl $(FUNC_SDC)
+COMMAND_port_skew = $(PORT_SKEW_BOUND) $(PORT_SKEW_SLACK_MARGIN)
 INPUTS_final     = flow/final_report.tcl
 INPUTS_views     = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_abstract  = flow/abstract.tcl
@@ -139,20 +141,43 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 
 # The routed database is repaired on extracted wires before the fill cells go
-# in. The router's own result stays as 5_2_route_unrepaired.odb.
+# in. The router's own result stays as 5_2_route_unrepaired.odb, and the
+# repaired one as 5_2_route_repaired.odb.
 ROUTED_HOLD_MARGIN = 5
 FLOW_DONT_USE = $(shell sed -n '/DONT_USE_CELLS *=/,/[^\\]$$/p' flow/config.mk | \
                   sed 's/.*DONT_USE_CELLS *= *//; s/\\$$//' | tr -s ' \n' ' ')
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
+$(RESULTS)/5_2_route_repaired.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
-	LAYOUT_IN=$(RESULTS)/5_2_route_unrepaired.odb LAYOUT_OUT=$(RESULTS)/5_2_route.odb \
+	LAYOUT_IN=$(RESULTS)/5_2_route_unrepaired.odb LAYOUT_OUT=$@ \
 	  LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
 	  $(ROUTED_REPAIR) > $(BUILD)/logs/routed_repair.log 2>&1 || (tail -20 $(BUILD)/logs/routed_repair.log; exit 1)
 	grep -E "^worst slack" $(BUILD)/logs/routed_repair.log
+
+# Port registers more than PORT_SKEW_BOUND ps off the mean register arrival
+# at SS or FF, on extracted wires, are moved up or down the tree, each move
+# keeping PORT_SKEW_SLACK_MARGIN ps of setup and hold where the register had
+# that much. The result goes to the fill cells as 5_2_route.odb.
+PORT_SKEW_BOUND        = 28
+PORT_SKEW_SLACK_MARGIN = 5
+PORT_SKEW_DIR          = $(BUILD)/port_skew
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_repaired.odb $(STAMPS)/port_skew.sum
+	mkdir -p $(PORT_SKEW_DIR)
+	LAYOUT_IN=$< LAYOUT_OUT=$(RESULTS)/5_2_route.odb LAYOUT_SDC=$(FUNC_SDC) \
+	  SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_DIR=flow ECO_DIR=$(PORT_SKEW_DIR) \
+	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
+	  PORT_SKEW_BOUND=$(PORT_SKEW_BOUND) PORT_SKEW_SLACK_MARGIN=$(PORT_SKEW_SLACK_MARGIN) \
+	  $(LAYOUT_SCRIPT) flow/port_skew_eco.tcl > $(BUILD)/logs/port_skew_eco.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/port_skew_eco.log; exit 1)
+	grep -E "^Port skew (before|after): .*(worst|mean)|registers moved" $(BUILD)/logs/port_skew_eco.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------
@@ -325,6 +350,6 @@ ci-signoff:
 # last stage reached, against signoff/pending
 flow-gate:
 	mkdir -p $(FLOW_GATE_DIR)
-	GATE_DIR=$(CURDIR)/$(FLOW_GATE_DIR) GATE_PENDING=$(CURDIR)/signoff/pending \
+	GATE_DIR=$(CURDIR)/$(FLOW_GATE_DIR) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/checks/flow_gate.tcl \
 	  LOG_DIR=$(CURDIR)/$(FLOW_GATE_DIR) RUN_LOG_NAME_STEM=flow_gate run

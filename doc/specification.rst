@@ -1555,6 +1555,53 @@ worst clock-pin slew 30 ps at TT.
    u_aligner elastic buffer B          219.1   115.9
    ==================================  ======  ======
 
+8.9 Port registers after routing
+--------------------------------
+
+Every register on a port path must lie within 5% of the period of the mean
+register arrival of its clock, at every corner (34.5 ps for clk_sample). The
+moves after the tree are judged on placement parasitics, which put single
+registers up to 35 ps off their extracted arrival, and they never delay an
+early register. The port registers are therefore checked again on the routed
+and repaired database, on extracted wires, before the fill cells go in.
+
+A port register more than 28 ps off the mean at SS or FF is moved. A late
+register is taken onto a net above its leaf, directly or through a buffer of
+its own, and an early one is given one or two BUFx2 or BUFx4f buffers of its
+own, fed from its leaf net or a net above it. No move crosses a clock gate or
+an odd number of inverters. Each candidate is timed on placement parasitics,
+and only its change in arrival and slack is added to the extracted figures.
+The candidate that brings the register nearest the mean is kept, provided
+that every path launched or captured by the register, or by another register
+under the same gate, keeps 5 ps of setup and hold slack, or what it had if
+that was less. A register that is moved
+earlier can also lose a hold buffer that drives its data pin alone, because
+the earlier clock returns that hold. Only the new buffers are legalized, and
+the touched clock and data nets are routed again.
+
+The table below gives the port registers of clk_sample and the worst slack
+on the extracted layout before and after these moves, from the flow's own
+extraction with the mission-mode constraints.
+
+.. table:: Port registers on the routed layout
+
+   ========================================  =================  =================
+   Quantity                                  Before             After
+   ========================================  =================  =================
+   Mean register arrival, SS / FF (ps)       255.0 / 144.5      255.2 / 144.6
+   Worst register, SS (ps from the mean)     +44.3              -25.9
+   Registers beyond 34.5 ps                  3                  0
+   Worst setup / hold slack (ps)             17.0 / 9.5         4.2 / 6.7
+   Registers moved                                              11
+   Buffers added                                                14
+   Router violations                                            0
+   ========================================  =================  =================
+
+Note that a new load on a clock gate's output delays every register under
+that gate, and the estimate of that delay can fall short. The worst setup
+path after the moves starts at a register of u_equalizer.u_half_a.u_history
+whose gate also feeds a moved register, and keeps 4.2 ps rather than 5 ps.
+
 9 Sign-off
 ==========
 
