@@ -38,11 +38,12 @@ stage does not give. Area is standard-cell area from the stage's database.
    R17   final       routed repair, port registers         +14.8      0          +10.4     \-        0      \-        R17-R19
    R18   final       elastic buffer B turned to MY         +15.4      0          +3.1      10 tr     0      \-        R17-R19
    R19   final       every change above                    +19.6      0          +9.2      21 tr     0      62.2      R17-R19
+   R20   final       port-register skew ECO                +10.9      0          +6.6      21 tr     0      62.2      R20
    ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15 and R19 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R15, R19 and R20 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. R12 and R13 were run at 14 taps.
