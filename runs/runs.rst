@@ -47,3 +47,22 @@ global router's overflow in tracks (every such edge still had free tracks
 in a neighbouring layer). Slack of R15, R19 and R20 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. R12 and R13 were run at 14 taps.
+
+2 Sign-off runs
+===============
+
+The whole sign-off runs (``signoff run signoff/maggiore_tr.toml``) are
+listed below with the layout each judged.
+
+.. table:: Sign-off runs
+
+   ====  ======  ===========================================================
+   Run   Layout  Verdict and misses
+   ====  ======  ===========================================================
+   S15   R15     25 checks passed; port skew at SS 57.6 ps failed
+   S17   R17     port skew at SS 87.4 ps and clock slew at TT 204 ps failed
+   S19   R19     24 checks passed; port skew at SS 45.4 ps, rtl (folded
+                 filter registers) and a stale pending row failed
+   S20   R20     28 checks passed; only the pending row of the record,
+                 which this run wrote, failed
+   ====  ======  ===========================================================
