@@ -25,7 +25,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* \
                  ICGx6* ICGx8* DFFHQx4* DFFLQ* DHL* DLL*
 
 SYNTHESIZE = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) \
-             RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
+             RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
              SYNTH_LIB_FILES="$(SYNTH_LIBS)" MACRO_LIB_FILES="$(SRAM_LIBS)" \
              TECH_LEF=$(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
              SYNTH_LEF_FILES="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
