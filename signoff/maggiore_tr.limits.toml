@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 160000
+cells = 92000
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +89,12 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_out_samples_per_cycle"
 min    = 1.96
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 154.44 um box with a 69.12 um notch, 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 23852
