@@ -51,8 +51,9 @@ check_cell_libs = AO_%_$(1)_nldm_211120.lib.gz INVBUF_%_$(1)_nldm_220122.lib.gz 
 check_libs = $(foreach vt,LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(call check_cell_libs,$(1))))) \
              $(foreach name,$(CHECK_SRAMS),$(CHECK_PLATFORM)/lib/NLDM/$(name).lib)
 
+CHECK_POWER_CORNER = TT
 CHECK_SLOW_LIBS    = $(call check_libs,SS)
-CHECK_TYPICAL_LIBS = $(call check_libs,TT)
+CHECK_TYPICAL_LIBS = $(call check_libs,$(CHECK_POWER_CORNER))
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -163,7 +164,7 @@ $(CHECK_POWER_DIR)/%.saif $(CHECK_POWER_DIR)/gate_%.log: $(CHECK_POWER_DIR)/wind
 # $(1) run, $(2) activity file, $(3) result file
 power_report = POWER_WORKLOAD=$(1) POWER_NETLIST=$(CHECK_POWER_NETLIST) POWER_TOP=$(CHECK_TOP) \
   POWER_ACTIVITY=$(2) POWER_SCOPE=tb/dut POWER_SPEF="$(CHECK_POWER_SPEF)" \
-  POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(CHECK_TYPICAL_LIBS)" \
+  POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(CHECK_TYPICAL_LIBS)" POWER_CORNER=$(CHECK_POWER_CORNER) \
   POWER_SDC=constraints/maggiore_tr_func.sdc POWER_RESULT=$(3) \
   $(CHECK_TIMEOUT) $(CHECK_OPENROAD) checks/power_report.tcl > $(basename $(3)).power.log 2>&1 \
   || { grep "^FAIL" $(basename $(3)).power.log || echo "FAIL  power_ratios  power of $(1) failed (log $(basename $(3)).power.log)"; exit 1; }

@@ -54,8 +54,8 @@ foreach run $runs {
   }
 
   set result [read_file $folder/$run.result]
-  if {![regexp {stdcell_mw ([0-9.]+) macro_mw ([0-9.]+) total_mw ([0-9.]+) window_ns ([0-9.]+) nets ([0-9.]+) parasitics (\S+)} \
-          $result -> cells macro total window_ns nets parasitics]} {
+  if {![regexp {stdcell_mw ([0-9.]+) macro_mw ([0-9.]+) total_mw ([0-9.]+) window_ns ([0-9.]+) nets ([0-9.]+) parasitics (\S+) corner (\S+)} \
+          $result -> cells macro total window_ns nets parasitics corner]} {
     fail "$folder/$run.result not understood"
   }
   set expected_ns [expr {($gate_end - $gate_start) / 1000.0}]
@@ -88,8 +88,8 @@ foreach {name share} [list A $reader_a B $reader_b] {
   }
 }
 
-set figure [format "idle %.1f%% (limit %s%%), reader A %.1f%% and reader B %.1f%% (limit %s%%) of %.3f mW full load, parasitics %s" \
-              $idle $idle_limit $reader_a $reader_b $single_limit $full $parasitics]
+set figure [format "idle %.1f%% (limit %s%%), reader A %.1f%% and reader B %.1f%% (limit %s%%) of %.3f mW full load at %s, parasitics %s" \
+              $idle $idle_limit $reader_a $reader_b $single_limit $full $corner $parasitics]
 if {[llength $problems] == 0} {
   puts "PASS  power_ratios  $figure"
 } else {

@@ -10,6 +10,7 @@ set activity $::env(POWER_ACTIVITY)
 set scope    [split $::env(POWER_SCOPE) /]
 set spef     $::env(POWER_SPEF)
 set result   $::env(POWER_RESULT)
+set corner   $::env(POWER_CORNER)
 
 proc fail {message} {
   global workload
@@ -29,7 +30,7 @@ if {$spef ne "" && ![file exists $spef]} {
 }
 
 # ------------------------------------------------------------------------------
-# Typical corner
+# Design at the power corner
 # ------------------------------------------------------------------------------
 
 foreach lef $lefs {
@@ -155,9 +156,10 @@ set pad    [group_total $groups Pad]
 set cells  [expr {$total - $macro - $pad}]
 
 set file [open $result w]
-puts $file [format "workload %s stdcell_mw %.4f macro_mw %.4f total_mw %.4f window_ns %.1f nets %.1f parasitics %s" \
+puts $file [format "workload %s stdcell_mw %.4f macro_mw %.4f total_mw %.4f window_ns %.1f nets %.1f parasitics %s corner %s netlist %s" \
               $workload [expr {$cells * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}] \
-              [expr {$duration * $unit_seconds * 1e9}] $coverage [expr {$spef eq "" ? "none" : [file tail $spef]}]]
+              [expr {$duration * $unit_seconds * 1e9}] $coverage [expr {$spef eq "" ? "none" : [file tail $spef]}] \
+              $corner [file tail $netlist]]
 close $file
 puts [format "power_%s: standard cells %.3f mW, macros %.3f mW, total %.3f mW" \
         $workload [expr {$cells * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}]]
