@@ -46,7 +46,7 @@ corner_libs  = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
 VIEW_LIBS_ss = $(call corner_libs,SS)
 VIEW_LIBS_ff = $(call corner_libs,FF)
 
-.PHONY: all synth floorplan place cts route final views image picture reports timing early checks signoff clean FORCE
+.PHONY: all synth floorplan place cts route final views pin-table image picture reports timing early checks signoff clean FORCE
 
 all: views
 
@@ -199,34 +199,37 @@ $(FINAL_DEF): $(RESULTS)/6_final.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, netlist, SDC of both modes, and the SPEF and Liberty model of
-# each corner. Each corner is written in a session of its own.
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-             $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_scan_shift.sdc \
-             $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
-             $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+# GDS, LEF, netlist, the SPEF and Liberty model of each corner, a stand-alone
+# SDC of each mode and corner with the block's timing from those views alone,
+# and the power report of each workload of the power check.
+HANDOFF_MODES   = func scan_shift
+HANDOFF_CORNERS = ss ff
+HANDOFF_PAIRS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS    = $(foreach pair,$(HANDOFF_PAIRS),$(VIEWS)/$(DESIGN)_$(pair).sdc)
+HANDOFF_TIMING  = $(foreach pair,$(HANDOFF_PAIRS),$(VIEWS)/timing/$(pair).rpt $(VIEWS)/timing/$(pair)_flow.rpt)
+POWER_VIEWS     = $(foreach run,$(CHECK_POWER_RUNS),$(VIEWS)/$(DESIGN)_power_$(run).rpt)
 
-views: $(VIEW_FILES)
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+             $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+             $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
+             $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(POWER_VIEWS)
+
+# The pin table in doc/ follows the final DEF, so that a changed layout shows
+# as a change of that committed file.
+views: $(VIEW_FILES) doc/pins.rst
 
 $(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views.sum
-	mkdir -p $(VIEWS)
-	cp $(FUNC_SDC) $@
-
-$(VIEWS)/$(DESIGN)_scan_shift.sdc: $(STAMPS)/views.sum
-	mkdir -p $(VIEWS)
-	cp $(SHIFT_SDC) $@
-
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb $(STAMPS)/abstract.sum
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(RESULTS)/6_final.odb $(STAMPS)/abstract.sum
 	mkdir -p $(VIEWS)
 	LAYOUT_IN=$< VIEWS=$(VIEWS) DESIGN=$(DESIGN) NOTCH_AREA="$(NOTCH_AREA)" \
 	  $(LAYOUT_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
 
 # The Liberty models are timed from the SDC without its driving cells, which
-# would otherwise be counted into every arc.
+# would otherwise be counted into every arc. Each corner is written in a
+# session of its own.
 $(VIEWS)/timing.sdc: $(STAMPS)/views.sum
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
@@ -235,6 +238,56 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb $(VIE
 	LAYOUT_IN=$< VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/timing.sdc VIEWS=$(VIEWS) DESIGN=$(DESIGN) \
 	  CORNER_LIBS="$(VIEW_LIBS_$*)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+
+# The flow's SDC sources the sign-off helper and branches on the sign-off
+# mode, so it is resolved here, mode by mode and corner by corner, into an SDC
+# that holds only literal commands. The timing of each is then read back in
+# plain OpenSTA from the views and the kit's Liberty alone.
+define handoff_rules
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(2).spef \
+                                  constraints/$(DESIGN)_$(1).sdc flow/handoff_sdc.tcl
+	DESIGN=$(DESIGN) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=constraints/$(DESIGN)_$(1).sdc \
+	  HANDOFF_OUT=$$@ VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
+	  VIEW_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(VIEW_LIBS_$(2))" \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEWS)/handoff_sdc_$(1)_$(2).log; rm -f $$@; exit 1)
+	grep "^handoff_sdc:" $(VIEWS)/handoff_sdc_$(1)_$(2).log || (tail -20 $(VIEWS)/handoff_sdc_$(1)_$(2).log; rm -f $$@; exit 1)
+
+$(VIEWS)/timing/$(1)_$(2).rpt: $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc flow/handoff_timing.tcl
+	mkdir -p $(VIEWS)/timing
+	DESIGN=$(DESIGN) TIMING_LABEL="$(1) $(2) hand-off" TIMING_SDC=$$< \
+	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef CORNER_LIBS="$(VIEW_LIBS_$(2))" \
+	  sta -no_init -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	grep "^$(1) $(2) hand-off: setup" $$@.log || (tail -20 $$@.log; exit 1)
+	mv $$@.log $$@
+
+# The same views timed with the flow's SDC and the sign-off helper, against
+# which the hand-off SDC is compared
+$(VIEWS)/timing/$(1)_$(2)_flow.rpt: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(2).spef \
+                                    constraints/$(DESIGN)_$(1).sdc flow/handoff_timing.tcl
+	mkdir -p $(VIEWS)/timing
+	DESIGN=$(DESIGN) TIMING_LABEL="$(1) $(2) flow" TIMING_SDC=constraints/$(DESIGN)_$(1).sdc TIMING_FLOW_MODE=$(1) \
+	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef CORNER_LIBS="$(VIEW_LIBS_$(2))" \
+	  VIEW_LEFS="$(LAYOUT_LEFS)" \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	grep "^$(1) $(2) flow: setup" $$@.log || (tail -20 $$@.log; exit 1)
+	mv $$@.log $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
+
+# Power of each workload, as the power check computed it at the typical corner
+$(VIEWS)/$(DESIGN)_power_%.rpt: $(CHECK_POWER_DIR)/%.result flow/power_views.tcl
+	mkdir -p $(VIEWS)
+	tclsh flow/power_views.tcl $(CHECK_POWER_DIR) $* $@
+
+# Pin table of the integration notes, committed with its generator
+pin-table: doc/pins.rst
+
+doc/pins.rst: $(FINAL_DEF) flow/pin_table.tcl
+	PIN_DEF=$< PIN_TABLE=$@ NOTCH_AREA="$(NOTCH_AREA)" PIN_LEFS="$(LAYOUT_LEFS)" \
+	  openroad -no_init -threads 1 -exit flow/pin_table.tcl > $(BUILD)/pin_table.log 2>&1 \
+	  || (tail -20 $(BUILD)/pin_table.log; exit 1)
+	grep "^pin_table:" $(BUILD)/pin_table.log
 
 # ------------------------------------------------------------------------------
 # Reports and picture
