@@ -118,3 +118,67 @@ reason = "The controller loads a set only from idle, after a reset or after a dr
 [[retimed]]
 registers = ["u_aligner.u_filter.*", "u_aligner.slip_ahead", "u_aligner.slip_behind"]
 reason    = "synthesis folds the fractional filter's coefficient registers into its product registers; the equivalence proof of the final layout netlist against the RTL passes (make equivalence)"
+
+# ------------------------------------------------------------------------------
+# Faults of the project checks
+# ------------------------------------------------------------------------------
+
+# Each check runs from the checks' makefile alone, or from the top makefile
+# with its DEFs taken as they stand, so that a copy of the build never
+# rebuilds the layout. The files that each one reads are listed under needs.
+
+[[fault]]
+name    = "vt_mix_slvt_swap"
+build   = "tclsh tests/faults/vt_mix_slvt_swap.tcl build/checks/layout/6_final.def build/checks/layout/6_final.fault.def && mv build/checks/layout/6_final.fault.def build/checks/layout/6_final.def"
+command = "make -f checks/checks.mk check-vt-mix"
+says    = "FAIL  vt_mix  SLVT"
+needs   = ["build/checks/layout/6_final.def", "build/checks/layout/6_final.odb",
+           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+
+[[fault]]
+name    = "gating_bypass"
+build   = "tclsh tests/faults/gating_bypass.tcl build/flow/synth/maggiore_tr.v build/flow/synth/maggiore_tr.fault.v && mv build/flow/synth/maggiore_tr.fault.v build/flow/synth/maggiore_tr.v"
+command = "make -f checks/checks.mk check-gating"
+says    = "FAIL  gating_share  0.0% of"
+needs   = ["build/flow/synth/maggiore_tr.v", "build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
+           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+
+# The idle run's power is computed again here, which takes three minutes.
+[[fault]]
+name    = "power_idle_activity"
+build   = "sh tests/faults/power_idle_activity.sh build/checks/power/6_final"
+command = "make -f checks/checks.mk check-power"
+says    = "FAIL  power_ratios  idle 100.0%"
+release = true
+needs   = ["build/checks/power/6_final/workload.saif", "build/checks/power/6_final/idle.saif",
+           "build/checks/power/6_final/reader_a.saif", "build/checks/power/6_final/reader_b.saif",
+           "build/checks/layout/6_final.v", "build/checks/layout/6_final.spef", "build/checks/layout/6_final.odb",
+           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+
+[[fault]]
+name    = "loop_latency_kick_stages"
+patch   = "tests/faults/loop_latency_kick_stages.patch"
+command = "make -f checks/checks.mk check-loop-latency"
+says    = "FAIL  loop_latency  9 cycles"
+
+[[fault]]
+name    = "reset_known_error_flag"
+patch   = "tests/faults/reset_known_error_flag.patch"
+command = "make -f checks/checks.mk check-reset-known"
+says    = "unknown values of det_valid, reg_ack, reg_error, scan_out in 1386 samples, in RTL"
+needs   = ["build/flow/synth/maggiore_tr.v"]
+
+[[fault]]
+name    = "scan_cut_chain"
+build   = "make -f checks/checks.mk build/checks/faults/scan_shift/6_final.v && cp build/checks/faults/scan_shift/6_final.v build/checks/layout/6_final.v"
+command = "make -f checks/checks.mk check-scan-shift"
+says    = "FAIL  scan_shift  1 of 16 chains differ from the stitch"
+needs   = ["build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
+           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+
+[[fault]]
+name    = "pin_layer_swap"
+build   = "tclsh tests/faults/pin_layer_swap.tcl build/flow/maggiore_tr_placed.def"
+command = "make checks -o build/flow/maggiore_tr_floorplan.def -o build/flow/maggiore_tr_placed.def"
+says    = "FAIL  pin_sides  wrong: {adc_a_data[0]:notch_top:M4}"
+needs   = ["build/flow/maggiore_tr_floorplan.def", "build/flow/maggiore_tr_placed.def"]
