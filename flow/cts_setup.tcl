@@ -6,17 +6,15 @@ set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 
 set root_net [[$block findBTerm clk_sample] getNet]
-set root_box [[lindex [[$block findBTerm clk_sample] getBPins] 0] getBBox]
-set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
-set root_y   [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
 
 # ------------------------------------------------------------------------------
 # Unit gates at the root
 # ------------------------------------------------------------------------------
 
 # The gates on the root net stop whole units. They are set in two rows just
-# inside the body, north-east of the inner corner, so that each unit's
-# subtree starts from the root and the gates' own skew stays small.
+# inside the body, north-east of the inner corner and clear of its keep-out,
+# so that each unit's subtree starts from the root and the gates' own skew
+# stays small.
 set unit_gates {}
 foreach pin [$root_net getITerms] {
   set inst [$pin getInst]
@@ -29,8 +27,10 @@ set unit_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 
 set gate_step_x [expr {round(1.62 * $unit)}]
 set gate_step_y [expr {round(0.54 * $unit)}]
-set gate_x0     [expr {$root_x + round(4.0 * $unit)}]
-set gate_y0     [expr {$root_y + round(4.0 * $unit)}]
+lassign $::env(NOTCH_AREA) notch_left notch_bottom notch_right notch_top
+set gate_start  [expr {$::env(INNER_CORNER_KEEPOUT) + 1.0}]
+set gate_x0     [expr {round(($notch_right + $gate_start) * $unit)}]
+set gate_y0     [expr {round(($notch_top + $gate_start) * $unit)}]
 set index 0
 foreach inst $unit_gates {
   set column [expr {$index / 2}]

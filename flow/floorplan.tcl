@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl  Notch blockage, row cut and scan swap
+# floorplan.tcl  Notch and corner blockages, row cut and scan swap
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -39,30 +39,65 @@ foreach layer [$tech getLayers] {
 }
 
 # ------------------------------------------------------------------------------
+# Inner-corner keep-out
+# ------------------------------------------------------------------------------
+
+# No cell, repair and clock buffers included, is placed in a square on each
+# side of the inner corner. Every wire between the arms turns that corner,
+# where the notch obstruction already takes part of the tracks, and cells
+# placed up to it took about a quarter of the rest for their own pins, so the
+# global route overflowed there. Routing over the squares is not restricted.
+set keepout [expr {round($::env(INNER_CORNER_KEEPOUT) * $unit)}]
+set keepout_north [list [expr {$notch_right - $keepout}] $notch_top \
+                        [expr {$notch_right + $keepout}] [expr {$notch_top + $keepout}]]
+set keepout_east  [list $notch_right [expr {$notch_top - $keepout}] \
+                        [expr {$notch_right + $keepout}] $notch_top]
+odb::dbBlockage_create $block {*}$keepout_north
+odb::dbBlockage_create $block {*}$keepout_east
+
+# ------------------------------------------------------------------------------
 # Row cut
 # ------------------------------------------------------------------------------
+
+# Removes the sites of every row that overlaps the box, keeping the parts on
+# either side of it on the row's site grid.
+proc cut_rows {block x0 y0 x1 y1} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+
+    set site      [$row getSite]
+    set site_step [$row getSpacing]
+    set name      [$row getName]
+    set origin_x  [$box xMin]
+    set origin_y  [$box yMin]
+    set orient    [$row getOrient]
+    set sites     [$row getSiteCount]
+    set west      [expr {max(0, ($x0 - $origin_x) / $site_step)}]
+    set first     [expr {($x1 - $origin_x + $site_step - 1) / $site_step}]
+
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west $site_step
+      set name ${name}_east
+    }
+    if {$first < $sites} {
+      odb::dbRow_create $block $name $site [expr {$origin_x + $first * $site_step}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $first}] $site_step
+    }
+  }
+}
 
 # Rows that cross the notch restart at its right edge, so that no tap, end cap
 # or rail lands in it. The row that sits on the notch's top edge is cut too,
 # because its lower rail lies half inside the obstruction and would be lost.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] > $notch_top || [$box yMax] <= $notch_bottom} continue
+cut_rows $block $notch_left $notch_bottom $notch_right [expr {$notch_top + 1}]
 
-  set site      [$row getSite]
-  set site_step [$row getSpacing]
-  set name      [$row getName]
-  set origin_y  [$box yMin]
-  set orient    [$row getOrient]
-  set first     [expr {($notch_right - [$box xMin] + $site_step - 1) / $site_step}]
-  set origin_x  [expr {[$box xMin] + $first * $site_step}]
-  set sites     [expr {[$row getSiteCount] - $first}]
-
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_step
-  }
-}
+# The keep-out has no rows either, so that the taps and end caps of the rows
+# beside it stay outside the blockage.
+cut_rows $block {*}$keepout_north
+cut_rows $block {*}$keepout_east
 
 # ------------------------------------------------------------------------------
 # Scan swap
