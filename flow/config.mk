@@ -56,6 +56,10 @@ export DIE_AREA   = 0 0 154.44 154.44
 export CORE_AREA  = 1.08 1.08 153.36 153.36
 export NOTCH_AREA = 0 0 69.12 69.12
 
+# Side in um of the cell-free squares at the notch's inner corner, in the
+# body and at the end of each arm. The unit clock gates are set beyond them.
+export INNER_CORNER_KEEPOUT = 5.4
+
 export FOOTPRINT_TCL      = $(FLOW_SETTINGS)/pins.tcl
 export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
@@ -85,6 +89,12 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer makes room for wires from 85% of the routing capacity on. Where
+# the tap-set write words cross the control region, a target of 90% left a
+# track of overflow on a few edges after repair, and all of the capacity left
+# one on many edges.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # The kit's SRAMs have every pin on their left edge. R0 turns the pins west and
-# MY turns them east. Rotated orientations would lay the M4 power pins parallel
-# to the M5 straps, which then could not reach them, so they are not used.
+# MY turns them east, and MX and R180 flip those upside down. Rotated
+# orientations would lay the M4 power pins parallel to the M5 straps, which
+# then could not reach them, so they are not used.
 
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
@@ -67,9 +68,16 @@ place_sram fakeram7_128x64 *u_tr_b*u_table_1* $x $y R0
 # Tap sets: north edge, pins facing control between them
 # ------------------------------------------------------------------------------
 
+# A tap set's read word leaves from the lowest 12.3 um of its pin edge and its
+# write word from 19.5 to 31.8 um up, every M4 track a pin. Set A is flipped
+# (R180, pins still east), because with both sets upright the two read words
+# and the two write words left on the same rows and crossed the control
+# region at the same heights, where the global route overflowed. Flipped, A's
+# read word runs along the top of the region, which the other words leave
+# free, and its write word shares 7.7 um of rows with B's instead of 12.2.
 set y [expr {$size - $edge - $tapset_height}]
 set x [expr {$edge + $table_width + $band + $gap}]
-place_sram fakeram7_64x256 *u_control*u_tapset_a* $x $y MY
+place_sram fakeram7_64x256 *u_control*u_tapset_a* $x $y R180
 
 set x [expr {$size - $edge - $tapset_width}]
 place_sram fakeram7_64x256 *u_control*u_tapset_b* $x $y R0

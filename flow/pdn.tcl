@@ -12,15 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ------------------------------------------------------------------------------
 
-# The block is fed on its M9 straps. M5 and M6 run at half the kit's 5.4 um
-# pitch and M7 at the mesh pitch, because the cells draw about 6 W/mm2 and the
-# kit's pitch left a static drop near 10% at placement.
+# The block is fed on its M9 straps. M5 runs at half the kit's 5.4 um pitch
+# and M7 at the mesh pitch, because the cells draw about 6 W/mm2 and the kit's
+# pitch left a static drop near 10% at placement. M6 keeps the kit's pitch,
+# because at 2.7 um its straps took a third of the horizontal tracks where the
+# tap-set words cross the control region, and the global route overflowed
+# there. Sign-off reads 0.93% static drop on this grid, against 3%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 2.000
