@@ -17,36 +17,46 @@ stage does not give. Area is standard-cell area from the stage's database.
 
 .. table:: Runs
 
-   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
-   Run   Stage       Change                                WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Util (%)  Record
-   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
-   P1    placement   first full run, 151.2 um box          -106.9     -0.40      met       1.03x     \-     \-        P1-P10
-   P2    placement   fences for readers and halves         -263.1     -90.1      met       10.5x     \-     \-        P1-P10
-   P3    placement   sizing keeps the threshold            -135.5     -50.0      met       10.7x     \-     \-        P1-P10
-   P4    placement   larger fences                         -171.4     -65.5      met       10.4x     \-     \-        P1-P10
-   P5    placement   fences on the halves only             -141.0     -36.9      met       5.7x      \-     \-        P1-P10
-   P6    placement   no fences                             -33.9      -2.33      met       1.02x     \-     \-        P1-P10
-   P7    placement   macros face their logic               -87.9      -14.9      met       1.01x     \-     \-        P1-P10
-   P8    placement   outline 151.74 / 67.77 um             -68.9      -4.01      met       1.01x     \-     \-        P1-P10
-   P10   placement   M5 and M6 straps at 2.7 um            -41.4      -3.37      met       1.02x     \-     63.5      P1-P10
-   P11   placement   synthesis 40 ps inside the margin     +4.9       0          met       \-        \-     \-        R11-R13
-   R12   route       clock tree, routing, final            +12.9      0          met       77 tr     0      \-        R11-R13
-   R13   route       buffer A off the inner corner         \-         \-         met       37 tr     0      \-        R11-R13
-   P14   placement   TAPS_PER_READER = 16                  -127.9     -3.13      met       \-        \-     \-        R14-R16
-   R15   final       placement density 0.60                +13.9      0          +9.0      31 tr     0      \-        R14-R16
-   R16   final       outline from the 16-tap netlist       +9.9       0          -15.6     34 tr     0      62.2      R14-R16
-   R17   final       routed repair, port registers         +14.8      0          +10.4     \-        0      \-        R17-R19
-   R18   final       elastic buffer B turned to MY         +15.4      0          +3.1      10 tr     0      \-        R17-R19
-   R19   final       every change above                    +19.6      0          +9.2      21 tr     0      62.2      R17-R19
-   R20   final       port-register skew ECO                +10.9      0          +6.6      21 tr     0      62.2      R20
-   ====  ==========  ====================================  =========  =========  ========  ========  =====  ========  =======
+   ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
+   Run   Stage         Change                                WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Util (%)  Record
+   ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
+   P1    placement     first full run, 151.2 um box          -106.9     -0.40      met       1.03x     \-     \-        P1-P10
+   P2    placement     fences for readers and halves         -263.1     -90.1      met       10.5x     \-     \-        P1-P10
+   P3    placement     sizing keeps the threshold            -135.5     -50.0      met       10.7x     \-     \-        P1-P10
+   P4    placement     larger fences                         -171.4     -65.5      met       10.4x     \-     \-        P1-P10
+   P5    placement     fences on the halves only             -141.0     -36.9      met       5.7x      \-     \-        P1-P10
+   P6    placement     no fences                             -33.9      -2.33      met       1.02x     \-     \-        P1-P10
+   P7    placement     macros face their logic               -87.9      -14.9      met       1.01x     \-     \-        P1-P10
+   P8    placement     outline 151.74 / 67.77 um             -68.9      -4.01      met       1.01x     \-     \-        P1-P10
+   P10   placement     M5 and M6 straps at 2.7 um            -41.4      -3.37      met       1.02x     \-     63.5      P1-P10
+   P11   placement     synthesis 40 ps inside the margin     +4.9       0          met       \-        \-     \-        R11-R13
+   R12   route         clock tree, routing, final            +12.9      0          met       77 tr     0      \-        R11-R13
+   R13   route         buffer A off the inner corner         \-         \-         met       37 tr     0      \-        R11-R13
+   P14   placement     TAPS_PER_READER = 16                  -127.9     -3.13      met       \-        \-     \-        R14-R16
+   R15   final         placement density 0.60                +13.9      0          +9.0      31 tr     0      \-        R14-R16
+   R16   final         outline from the 16-tap netlist       +9.9       0          -15.6     34 tr     0      62.2      R14-R16
+   R17   final         routed repair, port registers         +14.8      0          +10.4     \-        0      \-        R17-R19
+   R18   final         elastic buffer B turned to MY         +15.4      0          +3.1      10 tr     0      \-        R17-R19
+   R19   final         every change above                    +19.6      0          +9.2      21 tr     0      62.2      R17-R19
+   R20   final         port-register skew ECO                +10.9      0          +6.6      21 tr     0      62.2      R20
+   R21   global route  keep-out at the inner corner          +6.3       0          +10.2     13 tr     \-     \-        R21-R28
+   R22   global route  placer aims at 90% of capacity        +7.3       0          +10.0     9 tr      \-     62.2      R21-R28
+   R23   global route  control region held to 75%            -26.4      -2.61      +4.1      379 tr    \-     \-        R21-R28
+   R24   global route  M6 straps at the kit's 5.4 um         +10.5      0          +10.2     7 tr      \-     \-        R21-R28
+   R25   global route  control region held to 90%            -43.4      -4.51      +3.7      1127 tr   \-     \-        R21-R28
+   R26   global route  R24 without the corner keep-out       +10.4      0          +10.0     16 tr     \-     \-        R21-R28
+   R27   global route  tap set A R180, M6 straps at 5.4 um   +11.1      0          +10.0     4 tr      \-     \-        R21-R28
+   R28   final         placer aims at 85% of capacity        +12.1      0          -6.6      3 tr      0      62.2      R21-R28
+   ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15, R19 and R20 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R15, R19, R20 and R28 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
-database. R12 and R13 were run at 14 taps.
+database. Slack of R21 to R27 is the last row of the repair at global
+route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
+paths. R12 and R13 were run at 14 taps.
 
 2 Sign-off runs
 ===============
