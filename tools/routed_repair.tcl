@@ -10,7 +10,13 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(LAYOUT_IN)
-read_sdc $::env(LAYOUT_SDC)
+
+# The port budgets count from the mean register clock arrival of the routed
+# tree, so the constraints are read afresh here rather than as written at
+# global route. The arrival written then left input ports 15 to 20 ps short
+# of hold once the tree was routed.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
