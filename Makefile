@@ -65,7 +65,7 @@ INPUTS_floorplan = flow/config.mk flow/floorplan_setup.tcl flow/pins.tcl \
 INPUTS_place     = flow/scan_stitch.tcl
 INPUTS_cts       = flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC)
 INPUTS_route     = flow/global_route.tcl
-INPUTS_eco       = tools/routed_repair.tcl
+INPUTS_eco       = tools/routed_repair.tcl $(FUNC_SDC)
 INPUTS_port_skew = flow/port_skew_eco.tcl flow/global_route.tcl $(FUNC_SDC)
 COMMAND_port_skew = $(PORT_SKEW_BOUND) $(PORT_SKEW_SLACK_MARGIN)
 INPUTS_final     = flow/final_report.tcl
@@ -151,7 +151,7 @@ $(RESULTS)/5_2_route_repaired.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
 	LAYOUT_IN=$(RESULTS)/5_2_route_unrepaired.odb LAYOUT_OUT=$@ \
-	  LAYOUT_SDC=$(RESULTS)/5_1_grt.sdc SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" \
+	  LAYOUT_SDC=$(FUNC_SDC) SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
 	  $(ROUTED_REPAIR) > $(BUILD)/logs/routed_repair.log 2>&1 || (tail -20 $(BUILD)/logs/routed_repair.log; exit 1)
