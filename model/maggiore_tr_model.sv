@@ -178,8 +178,7 @@ module maggiore_tr_model
 
     if (now_reset)
       reset_registers();
-    events = {aligner.status[0], aligner.status[1], aligner.status[2], aligner.status[3], aligner.status[4],
-              tr_b.overflow, tr_a.overflow};
+    events = {aligner.status[0], 1'b0, aligner.status[1], 1'b0, aligner.status[2], tr_b.overflow, tr_a.overflow};
     status |= events;
 
     if (cycle >= trace_from && cycle <= trace_to)
@@ -206,6 +205,8 @@ module maggiore_tr_model
 
   function automatic void write_register(logic [11:0] address, logic [31:0] data);
     logic [63:0] word;
+    if (!steps_legal(address, data))
+      return;
     casez (address)
       12'h010: control_register = data & 32'h0000_000F;
       12'h011: freq_a           = data & 32'h000F_FFFF;
@@ -250,6 +251,20 @@ module maggiore_tr_model
       end
       default: ;
     endcase
+  endfunction
+
+  // A write that carries a step outside its range is refused and changes nothing.
+  function automatic bit in_range(logic [3:0] value, int low, int high);
+    return int'(value) >= low && int'(value) <= high;
+  endfunction
+
+  function automatic bit steps_legal(logic [11:0] address, logic [31:0] data);
+    if (address == 12'h015)
+      return in_range(data[19:16], 4, 9);
+    if (address == 12'h027)
+      return in_range(data[3:0], 0, 5) && in_range(data[7:4], 4, 8) && in_range(data[11:8], 0, 5) &&
+             in_range(data[15:12], 4, 8) && in_range(data[19:16], 3, 7) && in_range(data[23:20], 3, 7);
+    return 1;
   endfunction
 
   function automatic logic [255:0] stage_word();

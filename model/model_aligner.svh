@@ -31,7 +31,6 @@ class model_aligner;
   int fetch_slot   [2];
   int fetch_lanes  [2];
   int fetch_word   [2][8];
-  int underflow_count [2];
 
   // common part
   int       mode;
@@ -40,7 +39,6 @@ class model_aligner;
   int       x_prev;
   int       pending;
   int       shift;
-  bit       started;
   bit [3:0] issue_history;
 
   // pairs in flight, stage k holds the pair issued k cycles before
@@ -56,7 +54,7 @@ class model_aligner;
   int       pb1;
   bit [1:0] pair_valid;
   bit       empty;
-  bit [4:0] status;
+  bit [2:0] status;
 
   function new();
     foreach (memory[side, word, lane])
@@ -87,26 +85,24 @@ class model_aligner;
     skip[0] = (mode == 0 && offset < 0) ? -offset : 0;
     skip[1] = (mode == 0 && offset > 0) ? offset : 0;
     for (int side = 0; side < 2; side++) begin
-      fill[side]            = 0;
-      written[side]         = 0;
-      fetched[side]         = 0;
-      tail[side]            = 0;
-      held[side]            = 0;
-      avail[side]           = 0;
-      pos[side]             = 0;
-      fetch_before[side]    = 0;
-      underflow_count[side] = 0;
+      fill[side]         = 0;
+      written[side]      = 0;
+      fetched[side]      = 0;
+      tail[side]         = 0;
+      held[side]         = 0;
+      avail[side]        = 0;
+      pos[side]          = 0;
+      fetch_before[side] = 0;
     end
     h             = '{0, 16384, 0, 0};
     x_prev        = 0;
     pending       = 0;
     shift         = 0;
-    started       = 0;
     issue_history = 4'd0;
     foreach (pair_lanes[stage])
       pair_lanes[stage] = 2'b00;
     pair_valid = 2'b00;
-    status     = 5'd0;
+    status     = 3'd0;
   endfunction
 
   function bit ended(int side);
@@ -137,11 +133,10 @@ class model_aligner;
     int       count;
     int       dropped;
     int       word_lanes;
-    bit       hold_back [2];
     bit       done [2];
     bit       no_more;
     bit       finished;
-    bit [4:0] next_status;
+    bit [2:0] next_status;
     int       next_h [4];
     int       shifted [4];
     int       next_pending;
@@ -153,7 +148,7 @@ class model_aligner;
     int       new_word [2][8];
 
     active      = run_in || draining;
-    next_status = 5'd0;
+    next_status = 3'd0;
 
     if (reset || !active) begin
       next_draining = reset ? 1'b0 : drain_in;
@@ -182,14 +177,6 @@ class model_aligner;
       for (int side = 0; side < 2; side++)
         releasing[side] = issue && (pos[side] % 8) + pop[side] >= 8;
 
-      // hold-back and underflow
-      for (int side = 0; side < 2; side++) begin
-        hold_back[side] = mode == 0 && !draining && started && avail[side] < (side == 0 ? 2 : 4) &&
-                          avail[1 - side] >= (side == 0 ? 4 : 2) && valid_in[1 - side] != 2'b00;
-        if (hold_back[side] && underflow_count[side] == 7)
-          next_status[side == 0 ? 3 : 1] = 1'b1;
-      end
-
       // drain and empty
       for (int side = 0; side < 2; side++)
         done[side] = side_ended[side] && avail[side] == 0;
@@ -204,7 +191,7 @@ class model_aligner;
         signs[1] = (pair_lanes[4] == 2'b11) ? model_arithmetic::sign_of(pair_a[4][1] - pair_f[4][1]) : 0;
         for (int j = 0; j < 4; j++) begin
           term      = signs[0] * pair_x[4][j] + signs[1] * pair_x[4][j + 1];
-          next_h[j] = model_arithmetic::saturate(h[j] + ((term * 64) >>> mu_in), 16);
+          next_h[j] = model_arithmetic::saturate(h[j] + model_arithmetic::round_shift(term * 64, mu_in), 16);
         end
       end
       shifted = next_h;
@@ -287,7 +274,7 @@ class model_aligner;
           word_lanes = fill[side];
         if (word_lanes > 0) begin
           if (written[side] - fetched[side] >= DEPTH)
-            next_status[side == 0 ? 4 : 2] = 1'b1;
+            next_status[side == 0 ? 2 : 1] = 1'b1;
           else begin
             for (int lane = 0; lane < word_lanes; lane++)
               memory[side][written[side] % DEPTH][lane] = packing[side][lane];
@@ -307,10 +294,7 @@ class model_aligner;
         held[side]          = held[side] + (fetch[side] ? 1 : 0) - (releasing[side] ? 1 : 0);
         pos[side]          += pop[side];
         fetch_before[side]  = fetch[side];
-        underflow_count[side] = !hold_back[side] ? 0 : (underflow_count[side] < 8) ? underflow_count[side] + 1 : 8;
       end
-      if (issue)
-        started = 1;
       issue_history = {issue_history[2:0], issue};
       h        = next_h;
       pending  = next_pending;
@@ -330,9 +314,9 @@ class model_aligner;
       pair_valid = 2'b00;
     // the side that a single-reader read leaves unused reports nothing
     if (mode == 1)
-      next_status[2:1] = 2'b00;
+      next_status[1] = 1'b0;
     if (mode == 2)
-      next_status[4:3] = 2'b00;
+      next_status[2] = 1'b0;
     status = next_status;
 
     // input registers

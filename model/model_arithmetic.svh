@@ -19,6 +19,8 @@ class model_arithmetic;
   // nearest, ties away from zero
   static function int round_shift(int value, int shift);
     int magnitude;
+    if (shift == 0)
+      return value;
     magnitude = (value < 0) ? -value : value;
     magnitude = (magnitude + (1 <<< (shift - 1))) >>> shift;
     return (value < 0) ? -magnitude : magnitude;

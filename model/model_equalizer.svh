@@ -104,9 +104,8 @@ class model_equalizer;
       fill = 0;
     end
 
-    // a load renumbers the pairs and cancels the updates of earlier pairs
+    // a load cancels the updates of earlier pairs
     if (load_pulse != 2'b00) begin
-      fill = 0;
       foreach (held[index])
         if (held[index] && presented[index] < cycle && presented[index] >= cycle - 8)
           cancelled[index] = 1;
@@ -137,6 +136,10 @@ class model_equalizer;
       fill++;
     end
 
+    // a load renumbers the pairs that follow it
+    if (load_pulse != 2'b00)
+      fill = 0;
+
     // decision and error signs of the pair whose outputs are on the port in this cycle
     slot = (cycle - 6) % RING;
     if (cycle >= 6 && held[slot] && presented[slot] == cycle - 6) begin
@@ -157,10 +160,10 @@ class model_equalizer;
       for (int j = 0; j < taps; j++) begin
         term = sign0[slot] * samples_a[slot][1 + j] + sign1[slot] * samples_a[slot][j];
         if (!load_before[0])
-          wa[j] = model_arithmetic::saturate(wa[j] + (term >>> shift_a[slot]), 14);
+          wa[j] = model_arithmetic::saturate(wa[j] + model_arithmetic::round_shift(term, shift_a[slot]), 14);
         term = sign0[slot] * samples_b[slot][1 + j] + sign1[slot] * samples_b[slot][j];
         if (!load_before[1])
-          wb[j] = model_arithmetic::saturate(wb[j] + (term >>> shift_b[slot]), 14);
+          wb[j] = model_arithmetic::saturate(wb[j] + model_arithmetic::round_shift(term, shift_b[slot]), 14);
       end
     end
     if (cycle >= 9 && held[slot] && presented[slot] == cycle - 9)

@@ -167,9 +167,9 @@ class model_timing_recovery;
       error = error_sums[(cycle - 5) % AGES];
     kp    = acquire ? int'(gains[3:0]) : int'(gains[11:8]);
     ki    = acquire ? int'(gains[7:4]) : int'(gains[15:12]);
-    kick  = (error * 64) >>> kp;
+    kick  = model_arithmetic::round_shift(error * 64, kp);
     if (!set_frequency)
-      frequency = model_arithmetic::saturate(frequency + ((error * 16) >>> ki), 20);
+      frequency = model_arithmetic::saturate(frequency + model_arithmetic::round_shift(error * 16, ki), 20);
 
     // interpolator and phase detector for A(c+1)
     error_sum = 0;

@@ -29,7 +29,7 @@ module aligner (
   output logic [7:0] pb1,
   output logic [1:0] pair_valid,
   output logic       empty,
-  output logic [4:0] status
+  output logic [2:0] status
 );
 
   // ==========================================================================
@@ -103,7 +103,6 @@ module aligner (
   logic [63:0] write_mask_a;
   logic [5:0]  avail_a;
   logic        ended_a;
-  logic        input_valid_a;
   logic        overflow_a;
   logic [31:0] window_a;
 
@@ -116,7 +115,6 @@ module aligner (
   logic [63:0] write_mask_b;
   logic [5:0]  avail_b;
   logic        ended_b;
-  logic        input_valid_b;
   logic        overflow_b;
   logic [31:0] window_b;
 
@@ -143,7 +141,6 @@ module aligner (
     .write_mask    (write_mask_a),
     .avail         (avail_a),
     .ended         (ended_a),
-    .input_valid   (input_valid_a),
     .overflow      (overflow_a),
     .window        (window_a)
   );
@@ -180,7 +177,6 @@ module aligner (
     .write_mask    (write_mask_b),
     .avail         (avail_b),
     .ended         (ended_b),
-    .input_valid   (input_valid_b),
     .overflow      (overflow_b),
     .window        (window_b)
   );
@@ -394,52 +390,15 @@ module aligner (
   end
 
   // ==========================================================================
-  // Underflow
-  // ==========================================================================
-
-  logic       started;
-  logic       holding_a;
-  logic       holding_b;
-  logic [3:0] stall_a;
-  logic [3:0] stall_b;
-
-  assign holding_a = both && !draining && started && avail_a < 6'd2 && avail_b >= 6'd4 && input_valid_b;
-  assign holding_b = both && !draining && started && avail_b < 6'd4 && avail_a >= 6'd2 && input_valid_a;
-
-  always_ff @(posedge clk) begin
-    if (reset || !active) begin
-      started <= 1'b0;
-      stall_a <= 4'd0;
-      stall_b <= 4'd0;
-    end else begin
-      started <= started || issue;
-
-      if (!holding_a) begin
-        stall_a <= 4'd0;
-      end else if (stall_a != 4'd8) begin
-        stall_a <= stall_a + 4'd1;
-      end
-
-      if (!holding_b) begin
-        stall_b <= 4'd0;
-      end else if (stall_b != 4'd8) begin
-        stall_b <= stall_b + 4'd1;
-      end
-    end
-  end
-
-  // ==========================================================================
   // Status pulses
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (reset || !active) begin
-      status <= 5'd0;
+      status <= 3'd0;
     end else begin
-      status[4] <= overflow_a && use_a;
-      status[3] <= holding_a && stall_a == 4'd7;
-      status[2] <= overflow_b && use_b;
-      status[1] <= holding_b && stall_b == 4'd7;
+      status[2] <= overflow_a && use_a;
+      status[1] <= overflow_b && use_b;
       status[0] <= carry_slip;
     end
   end

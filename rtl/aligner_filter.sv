@@ -188,8 +188,20 @@ module aligner_filter (
   // Tap update and slip shift
   // ==========================================================================
 
+  // The floor shift plus one where the bits shifted out are half or more
+  // rounds to nearest, ties away from zero. The one goes in as the carry of
+  // the tap adder.
+  function automatic logic round_up(input logic signed [15:0] value, input logic [3:0] amount);
+    logic [15:0] half;
+    logic [15:0] below;
+    half  = (16'd1 << amount) >> 1;
+    below = half - 16'd1;
+    return ((value & half) != 16'd0) && (!value[15] || (value & below) != 16'd0);
+  endfunction
+
   logic signed [15:0] scaled [4];
   logic signed [15:0] step [4];
+  logic               step_up [4];
   logic signed [16:0] sum [4];
   logic signed [15:0] updated [4];
   logic signed [15:0] next_tap [4];
@@ -197,12 +209,13 @@ module aligner_filter (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      scaled[j] = 16'(term_4[j]);
-      scaled[j] = scaled[j] <<< 6;
-      step[j]   = scaled[j] >>> step_shift;
-      sum[j]    = 17'(tap[j]);
+      scaled[j]  = 16'(term_4[j]);
+      scaled[j]  = scaled[j] <<< 6;
+      step[j]    = scaled[j] >>> step_shift;
+      step_up[j] = round_up(scaled[j], step_shift);
+      sum[j]     = 17'(tap[j]);
       if (update) begin
-        sum[j] = sum[j] + step[j];
+        sum[j] = sum[j] + 17'(step[j]) + 17'(step_up[j]);
       end
       if (sum[j] > 17'sd32767) begin
         updated[j] = 16'sh7fff;

@@ -27,7 +27,6 @@ module aligner_side (
 
   output logic [5:0]  avail,
   output logic        ended,
-  output logic        input_valid,
   output logic        overflow,
   output logic [31:0] window
 );
@@ -39,6 +38,7 @@ module aligner_side (
   logic [7:0] sample_0;
   logic [7:0] sample_1;
   logic [1:0] valid;
+  logic       input_valid;
 
   always_ff @(posedge clk) begin
     sample_0 <= y0;

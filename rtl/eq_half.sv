@@ -39,6 +39,7 @@ module eq_half #(
   localparam int WINDOW        = TAPS + 1;
   localparam int HISTORY       = WINDOW + 2 * MAX_LATER;
   localparam int TERM_WIDTH    = 10;
+  localparam int TERM_BITS     = TERM_WIDTH + 1;
 
   // ==========================================================================
   // Input register and valid chain
@@ -230,8 +231,22 @@ module eq_half #(
   // Update terms
   // ==========================================================================
 
-  logic [TERM_WIDTH*TAPS-1:0] term_next;
-  logic [TERM_WIDTH*TAPS-1:0] term_flat;
+  logic [TERM_BITS*TAPS-1:0] term_next;
+  logic [TERM_BITS*TAPS-1:0] term_flat;
+
+  // Each term is held as its floor shift and a round-up bit, which the tap
+  // adder takes as its carry. The floor plus one where the bits shifted out
+  // are half or more rounds to nearest, ties away from zero, and the carry
+  // costs less than an incrementer on every term.
+  function automatic logic round_up(input logic signed [TERM_WIDTH-1:0] value, input logic [3:0] amount);
+    logic [15:0] extended;
+    logic [15:0] half;
+    logic [15:0] below;
+    extended = 16'(value);
+    half     = (16'd1 << amount) >> 1;
+    below    = half - 16'd1;
+    return ((extended & half) != 16'd0) && (!extended[15] || (extended & below) != 16'd0);
+  endfunction
 
   function automatic logic signed [TERM_WIDTH-1:0] signed_sample(
     input logic signed [1:0] sign,
@@ -251,16 +266,18 @@ module eq_half #(
       logic signed [TERM_WIDTH-1:0] lane0_term;
       logic signed [TERM_WIDTH-1:0] lane1_term;
       logic signed [TERM_WIDTH-1:0] sum;
+      logic signed [TERM_WIDTH-1:0] shifted;
       lane0_sample = window_flat[8*(j + 1) +: 8];
       lane1_sample = window_flat[8*j +: 8];
       lane0_term   = signed_sample(sign0_held, lane0_sample);
       lane1_term   = signed_sample(sign1_held, lane1_sample);
       sum          = lane0_term + lane1_term;
-      term_next[TERM_WIDTH*j +: TERM_WIDTH] = sum >>> step;
+      shifted      = sum >>> step;
+      term_next[TERM_BITS*j +: TERM_BITS] = {round_up(sum, step), shifted};
     end
   end
 
-  eq_register_bank #(.WIDTH(TERM_WIDTH * TAPS)) u_term (
+  eq_register_bank #(.WIDTH(TERM_BITS * TAPS)) u_term (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
@@ -307,7 +324,8 @@ module eq_half #(
     for (int j = 0; j < TAPS; j++) begin
       logic signed [14:0] sum;
       logic signed [13:0] limited;
-      sum = 15'(tap[j]) + 15'($signed(term_flat[TERM_WIDTH*j +: TERM_WIDTH]));
+      sum = 15'(tap[j]) + 15'($signed(term_flat[TERM_BITS*j +: TERM_WIDTH])) +
+            15'(term_flat[TERM_BITS*j + TERM_WIDTH]);
       if (sum > 15'sd8191) begin
         limited = 14'sd8191;
       end else if (sum < -15'sd8192) begin

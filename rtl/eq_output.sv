@@ -45,13 +45,11 @@ module eq_output #(
   logic                      filled;
   logic [1:0]                output_valid [1:5];
 
-  assign filled = pair_valid[0] & ~load_any & (fill_count == COUNT_WIDTH'(FILL));
+  assign filled = pair_valid[0] & (fill_count == COUNT_WIDTH'(FILL));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || load_any) begin
       fill_count <= '0;
-    end else if (load_any) begin
-      fill_count <= pair_valid[0] ? 1 : 0;
     end else if (pair_valid[0] && fill_count != COUNT_WIDTH'(FILL)) begin
       fill_count <= fill_count + 1'b1;
     end

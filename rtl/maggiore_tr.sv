@@ -258,7 +258,7 @@ module maggiore_tr #(
   logic [7:0] pb1;
   logic [1:0] pair_valid;
   logic       align_empty;
-  logic [4:0] align_status;
+  logic [2:0] align_status;
 
   aligner u_aligner (
     .clk        (clk_align),

@@ -32,7 +32,7 @@ module registers #(
 
   input  logic         overflow_a,
   input  logic         overflow_b,
-  input  logic [4:0]   align_status,
+  input  logic [2:0]   align_status,
   input  logic [31:0]  control_state,
 
   input  logic         table_free_a,

@@ -82,8 +82,24 @@ module registers_port #(
     end
   end
 
+  // Step shifts outside their legal ranges: FD_MU in ALIGN, and KP_ACQ,
+  // KI_ACQ, KP_TRK, KI_TRK, MU_ACQ and MU_TRK in TAPSET_STAGE7
+  function automatic logic outside(input logic [3:0] value, input logic [3:0] low, input logic [3:0] high);
+    return (value < low) || (value > high);
+  endfunction
+
+  logic fd_mu_refused;
+  logic gains_refused;
+
+  assign fd_mu_refused = outside(reg_wdata[19:16], 4'd4, 4'd9);
+  assign gains_refused = outside(reg_wdata[3:0], 4'd0, 4'd5) || outside(reg_wdata[7:4], 4'd4, 4'd8) ||
+                         outside(reg_wdata[11:8], 4'd0, 4'd5) || outside(reg_wdata[15:12], 4'd4, 4'd8) ||
+                         outside(reg_wdata[19:16], 4'd3, 4'd7) || outside(reg_wdata[23:20], 4'd3, 4'd7);
+
   // refused here, without a crossing
-  assign remote_refused = (reg_write && reg_addr == 12'h017) || (!reg_write && reg_addr[11:8] == 4'h8);
+  assign remote_refused = (reg_write && reg_addr == 12'h017) || (!reg_write && reg_addr[11:8] == 4'h8) ||
+                          (reg_write && reg_addr == 12'h015 && fd_mu_refused) ||
+                          (reg_write && reg_addr == 12'h027 && gains_refused);
 
   // ==========================================================================
   // Port sequencer

@@ -28,7 +28,7 @@ module registers_sample (
 
   input  logic         overflow_a,
   input  logic         overflow_b,
-  input  logic [4:0]   align_status,
+  input  logic [2:0]   align_status,
   input  logic [31:0]  control_state,
 
   input  logic         table_free_a,
@@ -136,18 +136,8 @@ module registers_sample (
     end
   end
 
-  always_comb begin
-    answer_error = stale;
-    if (command_write && hit_state) begin
-      answer_error = 1'b1;
-    end
-    if (!command_write && hit_broadcast) begin
-      answer_error = 1'b1;
-    end
-    if (table_access && table_refused) begin
-      answer_error = 1'b1;
-    end
-  end
+  // STATE writes and broadcast reads are refused by the port and never get here
+  assign answer_error = stale || (table_access && table_refused);
 
   // the broadcast writes lane 0 of both readers, then lane 1
   assign table_last = (table_step == (hit_broadcast ? 3'd5 : 3'd4));
@@ -379,17 +369,18 @@ module registers_sample (
   // Status
   // ==========================================================================
 
-  logic [6:0] status;
-  logic [6:0] status_events;
-  logic [6:0] status_clear;
+  // sticky bits 6, 4, 2, 1 and 0 of STATUS
+  logic [4:0] status;
+  logic [4:0] status_events;
+  logic [4:0] status_clear;
 
-  assign status_events = {align_status[0], align_status[1], align_status[2],
-                          align_status[3], align_status[4], overflow_b, overflow_a};
-  assign status_clear  = (decode_write && hit_status) ? command_wdata[6:0] : 7'd0;
+  assign status_events = {align_status[0], align_status[1], align_status[2], overflow_b, overflow_a};
+  assign status_clear  = (decode_write && hit_status) ?
+                         {command_wdata[6], command_wdata[4], command_wdata[2:0]} : 5'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      status <= 7'd0;
+      status <= 5'd0;
     end else begin
       status <= (status & ~status_clear) | status_events;
     end
@@ -425,7 +416,7 @@ module registers_sample (
       read_value = {12'd0, fd_mu, 6'd0, align_offset};
     end
     if (hit_status) begin
-      read_value = {25'd0, status};
+      read_value = {25'd0, status[4], 1'b0, status[3], 1'b0, status[2:0]};
     end
     if (hit_state) begin
       read_value = control_state;

@@ -51,17 +51,32 @@ module tr_loop_filter (
   assign error_proportional = {error, 6'b000000};
   assign error_integral     = {error, 4'b0000};
 
+  // The floor shift plus one where the bits shifted out are half or more
+  // rounds to nearest, ties away from zero. An exact half of a negative
+  // value stays at the floor.
+  function automatic logic round_up(input logic signed [15:0] value, input logic [3:0] amount);
+    logic [15:0] half;
+    logic [15:0] below;
+    half  = (16'd1 << amount) >> 1;
+    below = half - 16'd1;
+    return ((value & half) != 16'd0) && (!value[15] || (value & below) != 16'd0);
+  endfunction
+
   // index 0 tracking, 1 acquisition
-  logic signed [15:0] proportional  [2];
-  logic signed [13:0] integral_step [2];
-  logic signed [20:0] integral_sum  [2];
-  logic signed [19:0] freq_next     [2];
+  logic signed [15:0] proportional_floor [2];
+  logic signed [15:0] proportional       [2];
+  logic signed [13:0] integral_step      [2];
+  logic               integral_up        [2];
+  logic signed [20:0] integral_sum       [2];
+  logic signed [19:0] freq_next          [2];
 
   always_comb begin
     for (int set = 0; set < 2; set++) begin
-      proportional[set]  = error_proportional >>> kp[set];
-      integral_step[set] = error_integral >>> ki[set];
-      integral_sum[set]  = 21'(freq) + 21'(integral_step[set]);
+      proportional_floor[set] = error_proportional >>> kp[set];
+      proportional[set]       = proportional_floor[set] + 16'(round_up(error_proportional, kp[set]));
+      integral_step[set]      = error_integral >>> ki[set];
+      integral_up[set]        = round_up(16'(error_integral), ki[set]);
+      integral_sum[set]       = 21'(freq) + 21'(integral_step[set]) + 21'(integral_up[set]);
       if (integral_sum[set][20] != integral_sum[set][19])
         freq_next[set] = {integral_sum[set][20], {19{!integral_sum[set][20]}}};
       else
