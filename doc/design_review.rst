@@ -12,9 +12,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, each given only the requirements and the plan. Each finding below is a
 case that was worked through the plan and shown to fail. A second set of
-cases (13 to 16) was found later by reading the plan and the requirements.
-The plan was corrected as the fix column says, and each finding names the
-testbench run or flow run that covers it.
+cases (13 to 16) was found later by reading the plan and the requirements,
+and case 17 is a later change of the plan. The plan was corrected as the
+fix column says, and each finding names the testbench run or flow run that
+covers it.
 
 2 Findings
 ==========
@@ -148,3 +149,15 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - A rise during the drain or store is remembered and acted on once
        both have finished. The minimum low time of the read gate is given.
      - bench ``sector``
+   * - 17
+     - The plan gives each elastic buffer a sticky underflow status. The
+       read side issues a pair only when both buffers can supply one, so it
+       never reads an empty buffer, and the hold-back count that was to set
+       the status stays below its limit for every input. The status bits
+       and their counters are logic that no input reaches.
+     - low
+     - The underflow status, its counters and ``STATUS`` bits 3 and 5 are
+       removed. The bits are reserved and read as zero, and the overflow
+       bits stay as they were.
+     - bench ``offset`` and ``slip``, whose ``STATUS`` reads are compared
+       with the model

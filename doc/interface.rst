@@ -158,10 +158,18 @@ the single exception given in section 6.2. An access answers with
 * its address is not in the register map,
 * it writes a read-only register,
 * it reads the broadcast table window,
+* it writes ``ALIGN`` with FD_MU outside 4 to 9, or ``TAPSET_STAGE7`` with
+  any of its six step fields outside its range (sections 5.9 and 6.1),
 * it is a table access to a reader whose loop is not frozen (section 7),
 * it reaches the sample domain while that domain is in reset, or while the
   crossing still holds an access that a sample-domain reset cut off
   (section 6.2).
+
+The first four are refused by the port itself and answer in cycle *c* + 1
+(section 4.1), whatever the state of the sample domain. A refused write of
+``ALIGN`` or ``TAPSET_STAGE7`` leaves the whole register as it was, OFFSET
+included, and a tap-set store that follows writes the staging word as it
+stands.
 
 5 Register map
 ==============
@@ -299,7 +307,8 @@ and ABORTED reads 0. SAMPLE_RESET follows the sample domain's reset.
    ======  ===============  =======  ========================================
    9:0     OFFSET           0        integer offset between the readers,
                                      signed, positive when A leads
-   19:16   FD_MU            8        step shift of the fractional-delay LMS
+   19:16   FD_MU            8        step shift of the fractional-delay LMS,
+                                     4 to 9, other values refused
    ======  ===============  =======  ========================================
 
 5.10 STATUS (0x016)
@@ -316,11 +325,14 @@ bit. An event in the cycle of the clearing write leaves the bit set.
    0       TR_A_OVERFLOW    reader A's loop restarted on a history overflow
    1       TR_B_OVERFLOW    reader B's loop restarted on a history overflow
    2       BUF_A_OVERFLOW   reader A's elastic buffer overflowed
-   3       BUF_A_UNDERFLOW  reader A's elastic buffer underflowed
+   3       reserved         reads 0, ignored on a write
    4       BUF_B_OVERFLOW   reader B's elastic buffer overflowed
-   5       BUF_B_UNDERFLOW  reader B's elastic buffer underflowed
+   5       reserved         reads 0, ignored on a write
    6       SLIP             the aligner slipped reader B by one sample
    ======  ===============  =================================================
+
+The elastic buffers have no underflow bit. The aligner issues a pair only
+when both buffers can supply it, so it never reads an empty buffer.
 
 5.11 TAPSET_STAGE0..7 (0x020-0x027)
 -----------------------------------
@@ -328,7 +340,9 @@ bit. An event in the cycle of the clearing write leaves the bit set.
 The eight words form the 256-bit staging word, with ``TAPSET_STAGEk``
 holding bits [32k+31:32k]. They are not reset. A tap-set read command
 fills them, and a tap-set write command writes them to a set. The tap word
-layout is given in section 6.1.
+layout is given in section 6.1. ``TAPSET_STAGE7`` holds the loop gains and
+equalizer steps, and a write to it is refused unless each of its six step
+fields is within the range given there.
 
 5.12 STATE (0x017)
 ------------------
@@ -418,25 +432,30 @@ unless both readers' loops are frozen. Reads answer with ``reg_error``.
 Each reader has 64 tap sets, one per set number ``{head, zone}``. A set is
 one 256-bit word. T is TAPS_PER_READER (16).
 
+The fields of a tap word are listed below, with the legal range of each
+step shift.
+
 .. table:: Tap word
 
-   ==============  ===============  ==========================================
-   Bits            Field            Meaning
-   ==============  ===============  ==========================================
-   14j+13:14j      TAP j            equalizer tap j of this reader, signed,
-                                    4096 is unity, j = 0 to 15
-   227:224         KP_ACQ           loop proportional shift, acquisition
-   231:228         KI_ACQ           loop integral shift, acquisition
-   235:232         KP_TRK           loop proportional shift, tracking
-   239:236         KI_TRK           loop integral shift, tracking
-   243:240         MU_ACQ           equalizer step shift, acquisition
-   247:244         MU_TRK           equalizer step shift, tracking
-   255:248         reserved         written as zero by a store
-   ==============  ===============  ==========================================
+   ==============  ===============  ==========  ==========================================
+   Bits            Field            Range       Meaning
+   ==============  ===============  ==========  ==========================================
+   14j+13:14j      TAP j                        equalizer tap j of this reader, signed,
+                                                4096 is unity, j = 0 to 15
+   227:224         KP_ACQ           0 to 5      loop proportional shift, acquisition
+   231:228         KI_ACQ           4 to 8      loop integral shift, acquisition
+   235:232         KP_TRK           0 to 5      loop proportional shift, tracking
+   239:236         KI_TRK           4 to 8      loop integral shift, tracking
+   243:240         MU_ACQ           3 to 7      equalizer step shift, acquisition
+   247:244         MU_TRK           3 to 7      equalizer step shift, tracking
+   255:248         reserved                     written as zero by a store
+   ==============  ===============  ==========  ==========================================
 
 Taps T to 15 are ignored by a load and written as zero by a store. The
 tap-set memories are not reset and not initialized, so firmware writes
-every set that a read may select before the first read.
+every set that a read may select before the first read. Only the legal
+step ranges are specified to settle (design specification, section 4.9),
+and a write of ``TAPSET_STAGE7`` outside them is refused (section 4.2).
 
 6.2 Stores
 ----------

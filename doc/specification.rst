@@ -176,11 +176,18 @@ port is captured in an input register, so the ADC word "captured in cycle
 *t*" is the port value at edge *t*. Arithmetic is two's complement. ``>>>``
 is an arithmetic shift right, which rounds towards minus infinity.
 ``sat_n(v)`` clamps *v* to the signed range of *n* bits. ``round6(v)`` and
-the other rounding functions round to nearest with ties away from zero:
+the other rounding functions round to nearest with ties away from zero. The
+shift *k* is either fixed or, for the loop and LMS steps, a register field
+that may be 0:
 
 .. code-block:: text
 
-   round_k(v) = sign(v) * ((|v| + 2^(k-1)) >> k)
+   round_k(v) = sign(v) * ((|v| + 2^(k-1)) >> k)      k >= 1
+   round_0(v) = v
+
+For k >= 1 this equals floor((v + 2^(k-1) - n) / 2^k), with n = 1 for a
+negative *v* and 0 otherwise. Every step of a loop filter or an LMS update
+is rounded in this way, so an update has no bias of half a step.
 
 .. table:: Units
 
@@ -312,16 +319,17 @@ cycle *t+1* from the errors of A(t-5):
 
    e      = e_sum(t-5)  if run is high in every cycle from t-6 to t, else 0
    kp, ki = kp_acq, ki_acq  if acquire is high in t, else kp_trk, ki_trk
-   K      = (e * 64) >>> kp
-   F      = sat20(F + ((e * 16) >>> ki))   unless the accumulator sets F in t
+   K      = round_kp(e * 64)
+   F      = sat20(F + round_ki(e * 16))    unless the accumulator sets F in t
 
 The gains come from ``gains`` = {ki_trk, kp_trk, ki_acq, kp_acq}, 4 bits
-each and unsigned. ``gains`` and ``slicer_threshold`` must be stable while
-``run`` is high, and ``acquire`` is read in cycle *t*. The kick from the symbols of A(c) is
-therefore applied in cycle c+6 to the next symbol, which is lane 0 of A(c+7)
-if that is issued, and freq includes their error from that cycle on. A(c+7)
-is the first accumulator value that includes the error of A(c), which leaves
-one cycle of the 8-cycle loop limit unused.
+each and unsigned, with the legal ranges of section 4.9. ``gains`` and
+``slicer_threshold`` must be stable while ``run`` is high, and ``acquire``
+is read in cycle *t*. The kick from the symbols of A(c) is therefore
+applied in cycle c+6 to the next symbol, which is lane 0 of A(c+7) if that
+is issued, and freq includes their error from that cycle on. A(c+7) is the
+first accumulator value that includes the error of A(c), which leaves one
+cycle of the 8-cycle loop limit unused.
 
 **Output.** The interpolated samples of A(c) leave the unit in cycle c+4 as
 ``y0`` and ``y1`` with ``y_valid[1:0]``, and ``y_valid[1]`` is never high
@@ -380,7 +388,7 @@ sample of that reader that is not skipped.
    fill, W, F, tail, held, avail, pos    0 on both sides, no fetch in flight
    taps h_0, h_1, h_2, h_3               0, 16384, 0, 0
    x_prev                                0
-   P, S, started, U_A, U_B               0, and no pair in flight
+   P, S                                  0, and no pair in flight
    ====================================  ===========================================
 
 **Write side.** Each side packs the samples that it keeps into the packing
@@ -476,7 +484,7 @@ error signs are formed in cycle *v+3* and the taps updated in cycle *v+4*:
 
    s_l    = sign(a_l - f_l)                  in {-1, 0, +1}, s_1 = 0 when L = 1
    t_j    = s_0 * x_j + s_1 * x_(j+1)        j = 0..3, 10 bits
-   h_j    = sat16(h_j + ((t_j * 64) >>> fd_mu(v+4)))
+   h_j    = sat16(h_j + round_m(t_j * 64))  m = fd_mu(v+4), section 4.9
 
 The update is made only if fd_adapt(v+4) is high, the mode is 0 and
 D(v+4) is low, and it is held from cycle *v+5* on, so the pair issued in
@@ -541,28 +549,21 @@ fall in any later cycle. If ``run`` falls with D low, the read is abandoned
 and everything held is dropped. ``drain`` must come in or after the cycle
 of the last valid sample of the read, since later samples are ignored.
 
-**Status.** The status pulses are registered and last one cycle.
+**Status.** The status pulses are registered and last one cycle. They are
+listed below.
 
 .. table:: Aligner status bits
 
    ======  ===================  ================================================
    Bit     Name                 High in cycle c+1 when, in cycle c
    ======  ===================  ================================================
-   4       A overflow           side A dropped a word
-   3       A underflow          U_A = 7 and side A holds the pairs back
-   2       B overflow           side B dropped a word
-   1       B underflow          U_B = 7 and side B holds the pairs back
+   2       A overflow           side A dropped a word
+   1       B overflow           side B dropped a word
    0       slip                 a pair carried a slip (S(c+1) != 0)
    ======  ===================  ================================================
 
-A side holds the pairs back in cycle *c* when the mode is 0, D(c) is low,
-a pair has issued since the read started (``started``), the side cannot
-supply (avail_A < 2 or avail_B < 4), the other side can, and the other
-reader has a valid sample in its input register. U_X counts such cycles in
-a row, saturating at 8, and returns to 0 in any other cycle. An underflow
-thus reports a reader whose stream stopped for eight cycles while the other
-kept streaming. A stream that is merely the later of the two holds the
-pairs back for one cycle at most.
+There is no underflow status. The read side issues a pair only when every
+side in use can supply its samples, so it never reads an empty buffer.
 
 **Single-reader fallback.** In mode 1 the pairs are paced by side A alone
 and side B is not used. In mode 2 they are paced by side B, whose filter
@@ -634,11 +635,12 @@ bits [7:0] and ``z_1`` in bits [15:8].
 
 **Fill counter.** The history is not reset, so the first pairs of a read
 are held off. The pairs presented from the first cycle with ``reset`` low,
-or from the cycle of the last load of either reader if that is later, are
-numbered n = 0, 1, 2, and so on. A pair presented in the cycle of a load
-is number 0. Pairs with n < F, where F = floor(T/2), enter the history but
-give no output and no update. Pair F is the first whose outputs depend only
-on samples of the current read.
+or from the cycle after the last load of either reader if that is later,
+are numbered n = 0, 1, 2, and so on. No pair is presented in the cycle of
+a load, because the controller loads only from idle (section 4.5). Pairs
+with n < F, where F = floor(T/2), enter the history but give no output and
+no update. Pair F is the first whose outputs depend only on samples of the
+current read.
 
 **Output.** For a pair with n >= F, ``det_valid`` is 01 or 11 in cycle u+6,
 following the pair's ``pair_valid``. In every other cycle ``det_valid`` is
@@ -659,12 +661,12 @@ unsigned):
    mu   = acquire ? mu_x[3:0] : mu_x[7:4]              mu_a for reader A, mu_b for B
 
 s_1 is 0 when lane 1 is not valid. A pair with n >= F updates every tap of
-both readers once if ``adapt`` is high:
+both readers once if ``adapt`` is high, with the step mu of each reader:
 
 .. code-block:: text
 
-   wa[j] = sat14(wa[j] + ((s_0 * a[2p-j] + s_1 * a[2p+1-j]) >>> mu_a))
-   wb[j] = sat14(wb[j] + ((s_0 * b[2p-j] + s_1 * b[2p+1-j]) >>> mu_b))
+   wa[j] = sat14(wa[j] + round_mu(s_0 * a[2p-j] + s_1 * a[2p+1-j]))      mu of reader A
+   wb[j] = sat14(wb[j] + round_mu(s_0 * b[2p-j] + s_1 * b[2p+1-j]))      mu of reader B
 
 The updated taps are held from cycle u+10 on, so they are first used by the
 products of the pair presented in cycle u+8. The updates of successive
@@ -908,8 +910,13 @@ waits on the channel. In cycle *c* it decodes the address:
 
 * ``ID``, ``SCRATCH`` and ``PORT_STATUS`` are answered with ``reg_ack`` in
   *c+1*, and so is every refused access, with ``reg_error``.
-* An access to the sample domain is refused if S is high, or if the channel
-  holds an aborted access.
+* The port itself refuses every access that the interface document lists
+  as an error without a crossing (Maggiore-TR interface, section 4.2): an
+  unmapped address, a write to a read-only register, a read of the
+  broadcast window, and a write that carries a step outside its range
+  (section 4.9). The sample side therefore never sees these.
+* An access to the sample domain is also refused if S is high, or if the
+  channel holds an aborted access.
 * Otherwise it is sent if the channel is idle: the address, data and write
   flag are taken at the edge ending *c*, and the request is high from
   *c+1*. If the channel is still releasing the previous access, the port
@@ -980,9 +987,9 @@ staging word at that edge, and the answer follows in the next cycle.
 
 **Status.** The sticky bits of ``STATUS`` are on the ungated clock and are
 set by the ``overflow`` pulse of each timing recovery and by the aligner's
-``status`` pulses (bit 4 A overflow, 3 A underflow, 2 B overflow, 1 B
-underflow, 0 slip, section 4.3). A write with a 1 clears a bit at the edge
-ending *d*, unless its event is high in the same cycle.
+``status`` pulses (bit 2 A overflow, 1 B overflow, 0 slip, section 4.3).
+A write with a 1 clears a bit at the edge ending *d*, unless its event is
+high in the same cycle.
 
 **Configuration outputs.** The configuration registers drive the units
 directly. They change only at the edge ending a decode cycle, and the
@@ -1021,7 +1028,7 @@ match the timing recovery (section 4.8) and the controller (section 4.5).
    reg_*                                      register port (section 3)
    configuration outputs         out          as listed above
    overflow_a, overflow_b        in   1       timing recovery overflow pulses
-   align_status                  in   5       aligner status pulses
+   align_status                  in   3       aligner status pulses
    control_state                 in   32      ``STATE`` fields from u_control
    table_free_a, _b              in   1       from u_control
    table_request_a, _b           out  1       to u_control
@@ -1112,8 +1119,7 @@ Table accesses come only while ``run`` is low in that cycle and the one before.
    pb0, pb1           out  8      aligned pair, reader B
    pair_valid         out  2      {lane 1, lane 0}
    empty              out  1      no sample held anywhere in the unit
-   status             out  5      pulses: A overflow, A underflow,
-                                   B overflow, B underflow, slip
+   status             out  3      pulses: A overflow, B overflow, slip
    =================  ===  =====  ==============================================
 
 .. table:: equalizer (u_equalizer)
@@ -1139,6 +1145,139 @@ Table accesses come only while ``run`` is low in that cycle and the one before.
 
 The tap word of a reader holds tap *j* in bits [14j+13:14j]. T is
 TAPS_PER_READER.
+
+4.9 Adaptation steps
+--------------------
+
+Each loop adapts by a step shift: KP and KI in the timing loops, FD_MU in
+the fractional-delay filter and MU in the equalizer. Every step is rounded
+as section 4.1 gives, so an update below half a least significant bit of
+the adapted register is zero, and a shift that is too large stops the loop
+from adapting. Each shift has the legal range listed below.
+
+.. table:: Legal step shifts
+
+   ================  ===========================  ===========  =======
+   Fields            Held in                      Legal range  Reset
+   ================  ===========================  ===========  =======
+   KP_ACQ, KP_TRK    tap word, bits 227:224 and   0 to 5       none
+                     235:232
+   KI_ACQ, KI_TRK    tap word, bits 231:228 and   4 to 8       none
+                     239:236
+   MU_ACQ, MU_TRK    tap word, bits 243:240 and   3 to 7       none
+                     247:244
+   FD_MU             ``ALIGN`` bits 19:16         4 to 9       8
+   ================  ===========================  ===========  =======
+
+The register port refuses a write of ``ALIGN`` or ``TAPSET_STAGE7`` that
+carries a value outside these ranges. It answers with ``reg_error`` at once
+and changes nothing (Maggiore-TR interface, section 4.2). A tap set that
+was never written can still hold any value. The loops then follow the same
+rules with it, but only the legal ranges are specified to settle.
+
+**Range ends.** The ranges were set with the reference model on the read
+signal given below, at the corner combinations of the other steps and at
+frequency offsets of 200 and 1000 ppm from the programmed frequency. The
+lower end of each range is the smallest step that still settles within the
+error bound with its taps clear of saturation, and the upper end is the
+largest step that still adapts within the settling time. The table below
+gives what the value beyond each end does.
+
+.. table:: Steps beyond the legal ranges
+
+   ======  =========================================  =========================================
+   Step    Below the range                            Above the range
+   ======  =========================================  =========================================
+   KP      none, since 0 settles                      6 with KI at 4 rings: freq is still 250
+                                                      to 590 units from the read's frequency
+                                                      after the settling time
+   KI      3 with KP at 5 rings: freq is still 380    9 with KP at 0 leaves the integral step
+           to 470 units off after the settling time   at zero for the errors that remain after
+                                                      lock, and freq covers less than a third
+                                                      of the offset
+   MU      2 gives noisy taps and a mean error of     8 updates a tap only when the term
+           7 LSB                                      reaches 128, and the taps stall at up to
+                                                      5.9 LSB of error. From 9 on no update is
+                                                      ever made
+   FD_MU   3 takes a tap to 24,880, past the          10 takes about 6,000 cycles to complete a
+           margin below. At 1 the taps saturate,      slip that the loops can leave the filter
+           and at 0 the filter slips about 1,400      at the largest KP and KI, against about
+           times in a read                            4,000 at 9
+   ======  =========================================  =========================================
+
+**Settling and error bound.** In the model runs a read settles within
+4,000 cycles wherever its steps lie in their ranges. These runs took the
+corners below, every pair of KP and KI with mid-range MU and FD_MU, and
+every MU and FD_MU with mid-range loop gains. The 4,000 cycles cover the
+acquisition and the slip of the fractional filter at its largest step. The
+bound below is stated for two corners, with every step of the timing
+loops, the fractional filter and the equalizer at the smallest or at the
+largest legal value.
+
+.. table:: Step corners
+
+   ========  ==============  ==============  ==============  ======
+   Corner    KP_ACQ, KP_TRK  KI_ACQ, KI_TRK  MU_ACQ, MU_TRK  FD_MU
+   ========  ==============  ==============  ==============  ======
+   smallest  0               4               3               4
+   largest   5               8               7               9
+   ========  ==============  ==============  ==============  ======
+
+The read that the bound applies to is configured as listed below. Its read
+signal is the testbench's two-reader signal at its default settings. That
+is a 1+D track read back through a windowed-sinc pulse at 1.02 samples per
+symbol less 200 ppm, with levels of 18 ADC LSB on reader A and 14.4 on
+reader B, reader B 3.25 symbols late, and noise of 0.8 LSB rms on each
+reader.
+
+.. table:: Configuration of the bound
+
+   ======================  =====================================================
+   Register or memory      Value
+   ======================  =====================================================
+   CONTROL                 0x0000_000C, both readers, both LMS loops on
+   TR_A_FREQ, TR_B_FREQ    20972 (2% oversampling)
+   SLICER                  TR_THRESHOLD 36, EQ_LEVEL 72
+   ACQ_LENGTH              600
+   ALIGN                   OFFSET 3, FD_MU of the corner
+   interpolator tables     the testbench's windowed-sinc tables, unity 256
+   tap set read            any of the testbench's sets 0 to 7, with the six
+                           gain fields of the corner
+   ======================  =====================================================
+
+The read gate is first captured high in cycle *e* (section 4.5) and stays
+high for at least 12,000 cycles. Every sample z on ``det_data`` with its
+``det_valid`` bit high in cycles e+4,000 to e+11,999 is measured, with d(z)
+the decision of section 4.4 for L = 72. The bounds are listed below with
+the reference model's figures for 80 reads per corner (sets 0 to 7, ten
+seeds each).
+
+.. table:: Error bound after settling
+
+   =============================================  ==============  ============  ============
+   Quantity                                       Bound           Model,        Model,
+                                                                  smallest      largest
+   =============================================  ==============  ============  ============
+   mean of abs(z - d(z)) over the window          at most 6.0     4.0 to 4.2    2.4
+                                                  LSB
+   share of samples with d(z) = +L or -L          0.40 to 0.60    0.50          0.50
+   largest equalizer tap magnitude, in any        at most 6,143   3,024         2,653
+   cycle of the read and in the stored set
+   largest fractional-delay tap magnitude, in     at most 24,575  22,480        20,162
+   any cycle of the read
+   STATUS TR_A_OVERFLOW and TR_B_OVERFLOW         never set       never set     never set
+   =============================================  ==============  ============  ============
+
+The tap bounds keep every tap a quarter of its full scale clear of
+saturation. The share of outer decisions excludes the one state in which
+the error is small without any equalization, with the taps near zero and
+every output decided as 0. The fractional-delay taps are not seen at the
+ports, so their bound is checked on the reference model, which matches the
+design's outputs bit for bit. At 1000 ppm the model gives at most 4.3 LSB
+at the smallest corner and 2.6 at the largest, over 24 reads each. With the
+largest KP and the smallest KI, with the reverse, and with the acquisition
+steps at one corner and the tracking steps at the other, it stays within
+4.3 LSB, taps of 3,325 and fractional-delay taps of 22,652.
 
 5 Memories
 ==========

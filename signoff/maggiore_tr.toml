@@ -93,25 +93,6 @@ to     = ["u_registers.u_port.reg_rdata", "u_registers.u_port.reg_error"]
 reason = "held stable while the acknowledge is high and taken only after the synchronized acknowledge rises"
 
 # ------------------------------------------------------------------------------
-# Coverage exclusions
-# ------------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "aligner"
-text   = ["end else if (stall_a != 4'd8) begin", "end else if (stall_b != 4'd8) begin"]
-reason = "A loop steps under 1.5 samples per symbol and kicks under half a sample per cycle, so each reader issues about one symbol per cycle at its slowest, and a side holds the pairs back for four or five cycles in a row at most. Four were seen in the slip run with one reader at the top of its frequency range. The count never reaches 8, and the underflow status that it feeds is never set from the ports."
-
-[[coverage.exclude]]
-module = "registers_sample"
-text   = ["if (command_write && hit_state) begin", "if (!command_write && hit_broadcast) begin"]
-reason = "The register port refuses STATE writes and broadcast-window reads without a crossing (Maggiore-TR interface, section 4.2), so no such request reaches the sample side's decoder."
-
-[[coverage.exclude]]
-module = "eq_output"
-text   = ["fill_count <= pair_valid[0] ? 1 : 0;"]
-reason = "The controller loads a set only from idle, after a reset or after a drain that has seen the aligner empty and the equalizer not busy, so no pair is presented in the cycle of a load."
-
-# ------------------------------------------------------------------------------
 # Retimed registers
 # ------------------------------------------------------------------------------
 
