@@ -69,14 +69,14 @@
    "+test=idle",
    "+test=reader_a",
    "+test=reader_b",
-   "+test=reset_sample",
-   "+test=reset_reg",
+   "+test=resets",
    "+test=reset_gated",
    "+test=tapset",
    "+test=tables",
    "+test=offset",
    "+test=slip",
-   "+test=sector"
+   "+test=sector",
+   "+test=steps"
   ],
   "timescale": "1ns/1ps"
  },

@@ -241,14 +241,6 @@ module tb;
     end
   end
 
-  // longest run of cycles in which each reader holds the pairs back in the model
-  int longest_hold [2] = '{0, 0};
-
-  always @(negedge clk_sample)
-    for (int side = 0; side < 2; side++)
-      if (model.aligner.underflow_count[side] > longest_hold[side])
-        longest_hold[side] = model.aligner.underflow_count[side];
-
   // most words held in each elastic buffer of the model
   int deepest_backlog [2] = '{0, 0};
 
@@ -256,6 +248,65 @@ module tb;
     for (int side = 0; side < 2; side++)
       if (model.aligner.written[side] - model.aligner.fetched[side] > deepest_backlog[side])
         deepest_backlog[side] = model.aligner.written[side] - model.aligner.fetched[side];
+
+  // --------------------------------------------------------------------------
+  // Error bound after settling, at the step corners
+  // --------------------------------------------------------------------------
+
+  localparam int  SETTLE_CYCLES    = 4000;
+  localparam int  WINDOW_END       = 12000;
+  localparam real MEAN_ERROR_BOUND = 6.0;
+  localparam real OUTER_SHARE_LOW  = 0.40;
+  localparam real OUTER_SHARE_HIGH = 0.60;
+  localparam int  EQ_TAP_BOUND     = 6143;
+  localparam int  FD_TAP_BOUND     = 24575;
+
+  bit     bound_window  = 0;
+  bit     tap_watch     = 0;
+  longint bound_cycles  = 0;
+  longint bound_samples = 0;
+  longint bound_outer   = 0;
+  longint bound_error   = 0;
+  int     largest_eq_tap = 0;
+  int     largest_fd_tap = 0;
+  bit     model_overflow = 0;
+
+  function automatic int decision(int value);
+    return (value > level / 2) ? level : (value < -level / 2) ? -level : 0;
+  endfunction
+
+  function automatic int magnitude(int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  always @(negedge clk_sample) begin
+    int value;
+    if (bound_window) begin
+      bound_cycles++;
+      for (int lane = 0; lane < 2; lane++)
+        if (det_valid[lane] === 1'b1) begin
+          value = int'($signed(det_data[8 * lane +: 8]));
+          bound_samples++;
+          bound_error += magnitude(value - decision(value));
+          bound_outer += (decision(value) != 0) ? 1 : 0;
+        end
+    end
+
+    // The taps are not seen at the ports, so they are taken from the model, which matches the outputs bit for bit.
+    if (tap_watch) begin
+      for (int j = 0; j < taps; j++) begin
+        if (magnitude(model.equalizer.wa[j]) > largest_eq_tap)
+          largest_eq_tap = magnitude(model.equalizer.wa[j]);
+        if (magnitude(model.equalizer.wb[j]) > largest_eq_tap)
+          largest_eq_tap = magnitude(model.equalizer.wb[j]);
+      end
+      for (int j = 0; j < 4; j++)
+        if (magnitude(model.aligner.h[j]) > largest_fd_tap)
+          largest_fd_tap = magnitude(model.aligner.h[j]);
+      if (model.status[1:0] != 2'b00)
+        model_overflow = 1;
+    end
+  end
 
   // drains of the model's aligner that begin with a slip pending
   int pending_drains = 0;
@@ -392,7 +443,7 @@ module tb;
   endtask
 
   // gains and steps: ki_trk, kp_trk, ki_acq, kp_acq, then mu_trk, mu_acq
-  logic [15:0] loop_gains  = {4'd11, 4'd4, 4'd8, 4'd2};
+  logic [15:0] loop_gains  = {4'd7, 4'd4, 4'd6, 4'd2};
   logic [7:0]  lms_steps   = {4'd5, 4'd3};
   int          main_tap    = 3;
 
@@ -504,15 +555,18 @@ module tb;
     expect_register(STATE_ADDRESS, model.state_register(), 32'h003F_FBF7);
   endtask
 
+  // bits 3 and 5 are reserved and read as zero, like every bit above 6
   task automatic expect_status(string what);
     logic [31:0] data;
     read_register(STATUS_ADDRESS, data);
     if (data[6:0] !== model.status)
       fail($sformatf("%s: STATUS reads %h, model %h", what, data[6:0], model.status));
+    if ((data & 32'hFFFF_FFA8) !== 32'd0)
+      fail($sformatf("%s: STATUS reads %h, reserved bits set", what, data));
   endtask
 
   task automatic clear_status();
-    write_register(STATUS_ADDRESS, 32'h7F);
+    write_register(STATUS_ADDRESS, 32'h57);
   endtask
 
   task automatic report_throughput(real least);
@@ -594,7 +648,7 @@ module tb;
       if (round % 2 == 1)
         pattern = ~pattern;
       for (int index = 0; index < 6; index++)
-        write_register(CONTROL_ADDRESS + 12'(index), pattern ^ (32'h0101_0101 * index));
+        write_register(CONTROL_ADDRESS + 12'(index), legal_pattern(index, pattern ^ (32'h0101_0101 * index), round));
       for (int index = 0; index < 6; index++)
         expect_register(CONTROL_ADDRESS + 12'(index), model.read_register(CONTROL_ADDRESS + 12'(index)),
                         32'hFFFF_FFFF);
@@ -615,6 +669,15 @@ module tb;
       check_tapset(round % 2, round % 8, "idle read-back");
     end
   endtask
+
+  // ALIGN takes the pattern with FD_MU moved into its range, which it walks through
+  function automatic logic [31:0] legal_pattern(int index, logic [31:0] pattern, int round);
+    logic [31:0] value;
+    value = pattern;
+    if (CONTROL_ADDRESS + 12'(index) == ALIGN_ADDRESS)
+      value[19:16] = 4'(4 + round % 6);
+    return value;
+  endfunction
 
   // one reader alone
   task automatic test_single(int mode);
@@ -660,7 +723,7 @@ module tb;
     logic [31:0] data;
     logic [31:0] value;
     bit          error;
-    value = 32'h5A00_0000 + 32'(index);
+    value = 32'h5A55_6260 + 32'(index);
     access(1, STAGE_ADDRESS + 12'd7, value, data, error);
     if (!error)
       model.write_register(STAGE_ADDRESS + 12'd7, value);
@@ -690,8 +753,10 @@ module tb;
 
     // four-cycle reset between two register edges while a tap-set write waits
     previous = model.control.tapsets[0][5];
+    current  = ~previous;
+    current[247:224] = (previous[247:224] == 24'h74_7384) ? 24'h35_4051 : 24'h74_7384;
     for (int index = 0; index < 8; index++)
-      write_register(STAGE_ADDRESS + 12'(index), ~previous[32 * index +: 32]);
+      write_register(STAGE_ADDRESS + 12'(index), current[32 * index +: 32]);
     fork
       access(1, TAPSET_CMD_ADDRESS, {15'd0, 1'b1, 7'd0, 1'b0, 2'd0, 6'd5}, data, error);
       begin
@@ -1018,7 +1083,7 @@ module tb;
     configure(0, 3);
     read_sector(1000, 0, 4);
 
-    // coefficients, frequencies, gains and steps at the ends of their ranges drive every datapath into saturation
+    // coefficients, frequencies and the largest legal steps drive every datapath into saturation
     for (int phase = 0; phase < 128; phase += 4) begin
       word = loud_word(phase);
       write_register(BROADCAST_ADDRESS + 12'(2 * phase), word[31:0]);
@@ -1028,12 +1093,12 @@ module tb;
       taps_word = 256'd0;
       for (int j = 0; j < 16; j++)
         taps_word[14 * j +: 14] = (j % 2 == reader) ? 14'sd8150 : -14'sd8150;
-      taps_word[247:224] = 24'h00_0202;
+      taps_word[247:224] = 24'h33_4040;
       write_tapset(reader, 5, taps_word);
     end
     threshold = 100;
     level     = 120;
-    configure(0, 3, 524287, -524288, 0);
+    configure(0, 3, 524287, -524288, 4);
     clear_status();
     read_sector(2500, 0, 5);
     expect_status("saturated read");
@@ -1084,11 +1149,12 @@ module tb;
     source.delay_b = 3.25;
   endtask
 
-  // B's loop barely steers and runs off frequency, so the fractional delay walks and the aligner slips
+  // B's loop steers with its smallest legal steps and starts off frequency, so the fractional delay walks and the
+  // aligner slips
   task automatic test_slip();
     logic [255:0] word;
     word = tap_word(1, 0);
-    word[239:224] = {4'd15, 4'd15, 4'd15, 4'd15};
+    word[239:224] = {4'd8, 4'd5, 4'd8, 4'd5};
     write_tapset(1, 6, word);
     configure(0, 3, 20972, 20972 + 1000, 6);
     clear_status();
@@ -1115,8 +1181,9 @@ module tb;
     if (!model.status[0])
       fail("no history overflow of reader A in the model");
 
-    // slips stop at the drain, so short reads with a wild filter often end with a slip pending
-    configure(0, 3, 20972, 20972, 0);
+    // Slips stop at the drain. B's weakest legal loop starts far off frequency and the filter takes its largest
+    // step, so a few of these short reads end with a slip pending.
+    configure(0, 3, 20972, 20972 + 6000, 4);
     clear_status();
     pending_drains = 0;
     for (int read = 0; read < 24; read++)
@@ -1126,22 +1193,18 @@ module tb;
 
     // a reader at the top of its frequency range supplies too few samples and holds the pairs back
     word = tap_word(1, 7);
-    word[239:224] = 16'hF0F0;
+    word[239:224] = 16'h8080;
     write_tapset(1, 7, word);
     slow_read(0, 5, 8, 1500);
     slow_read(1, 7, 8, 3000);
     slow_read(1, 7, 4, 3000);
   endtask
 
-  // The slow reader's kicks vary the spacing of its words, so the longest hold-back differs from read to read.
   task automatic slow_read(int reader, int set, int fd_mu, int cycles);
     configure(0, 3, reader == 0 ? 524287 : 20972, reader == 1 ? 524287 : 20972, fd_mu);
     clear_status();
-    longest_hold[reader] = 0;
     read_sector(cycles, 0, set);
     expect_status($sformatf("reader %s at its highest frequency", reader == 0 ? "A" : "B"));
-    $display("reader %s at its highest frequency: pairs held back for up to %0d cycles in a row",
-             reader == 0 ? "A" : "B", longest_hold[reader]);
   endtask
 
   // sector ends of every parity, and read gates that rise during the drain or the store
@@ -1183,6 +1246,164 @@ module tb;
     check_tapset(1, 4, "rises during the drain");
   endtask
 
+  // step fields of TAPSET_STAGE7 from bit 0: KP_ACQ, KI_ACQ, KP_TRK, KI_TRK, MU_ACQ, MU_TRK
+  int step_low  [6] = '{0, 4, 0, 4, 3, 3};
+  int step_high [6] = '{5, 8, 5, 8, 7, 7};
+
+  task automatic expect_step_refused(logic [11:0] address, logic [31:0] data, logic [31:0] kept, string what);
+    expect_refused(1, address, data, 1);
+    expect_register(address, kept, 32'hFFFF_FFFF);
+    if (model.read_register(address) !== kept)
+      fail($sformatf("%s: the model holds %h, not %h", what, model.read_register(address), kept));
+  endtask
+
+  task automatic expect_step_accepted(logic [11:0] address, logic [31:0] data, output logic [31:0] kept);
+    write_register(address, data);
+    kept = (address == ALIGN_ADDRESS) ? data & 32'h000F_03FF : data;
+    expect_register(address, kept, 32'hFFFF_FFFF);
+  endtask
+
+  // each step field at both ends of its range and just beyond
+  task automatic test_step_ranges();
+    logic [31:0]  kept;
+    logic [31:0]  value;
+    logic [255:0] staged;
+    logic [255:0] word;
+    int           refused_values [4] = '{3, 10, 0, 15};
+
+    // FD_MU of ALIGN, with OFFSET and the unnamed bits of the refused writes all different
+    expect_step_accepted(ALIGN_ADDRESS, {12'd0, 4'd4, 6'd0, 10'h3F0}, kept);
+    expect_step_accepted(ALIGN_ADDRESS, {12'hFFF, 4'd9, 6'h3F, 10'h00B}, kept);
+    foreach (refused_values[index])
+      expect_step_refused(ALIGN_ADDRESS, {12'hABC, 4'(refused_values[index]), 6'h2A, 10'h155}, kept,
+                          $sformatf("ALIGN with FD_MU %0d", refused_values[index]));
+    expect_step_accepted(ALIGN_ADDRESS, {12'd0, 4'd4, 6'd0, 10'h200}, kept);
+    expect_step_refused(ALIGN_ADDRESS, {12'd0, 4'd3, 6'd0, 10'h200}, kept, "ALIGN with FD_MU 3 after FD_MU 4");
+
+    // the six fields of the staging word's last part, the others held mid-range
+    staged = tap_word(1, 5);
+    for (int index = 0; index < 7; index++)
+      write_register(STAGE_ADDRESS + 12'(index), staged[32 * index +: 32]);
+    for (int field = 0; field < 6; field++) begin
+      value = 32'hA555_6262;
+      value[4 * field +: 4] = 4'(step_low[field]);
+      expect_step_accepted(STAGE_ADDRESS + 12'd7, value, kept);
+      if (step_low[field] > 0) begin
+        value[4 * field +: 4] = 4'(step_low[field] - 1);
+        expect_step_refused(STAGE_ADDRESS + 12'd7, value, kept, $sformatf("step field %0d below its range", field));
+      end
+      value[4 * field +: 4] = 4'(step_high[field]);
+      expect_step_accepted(STAGE_ADDRESS + 12'd7, value, kept);
+      value[4 * field +: 4] = 4'(step_high[field] + 1);
+      expect_step_refused(STAGE_ADDRESS + 12'd7, value, kept, $sformatf("step field %0d above its range", field));
+      value[4 * field +: 4] = 4'd15;
+      value[31:24] = 8'h3C;
+      expect_step_refused(STAGE_ADDRESS + 12'd7, value, kept, $sformatf("step field %0d at 15", field));
+    end
+
+    // a store after a refused write takes the staging word as it stands
+    staged[255:224] = kept;
+    write_register(TAPSET_CMD_ADDRESS, {15'd0, 1'b1, 7'd0, 1'b1, 2'd0, 6'd20});
+    read_tapset(1, 20, word);
+    if (word !== staged)
+      fail($sformatf("set 20 of reader B reads %h after a store that followed a refused write, expected %h", word,
+                     staged));
+    check_tapset(1, 20, "store after a refused write");
+  endtask
+
+  // One read configured as the error bound states, with the steps of one corner. The read gate is captured high
+  // at edge e, and the window takes the outputs of cycles e+4000 to e+11999.
+  task automatic corner_read(string corner, logic [23:0] steps, int fd_mu, int set, bit refuse_during = 0);
+    logic [255:0] word;
+    logic [31:0]  data;
+    int           stored_tap;
+    real          mean_error;
+    real          outer_share;
+
+    for (int reader = 0; reader < 2; reader++) begin
+      word = tap_word(reader, set);
+      word[247:224] = steps;
+      write_tapset(reader, set, word);
+    end
+    configure(0, 3, 20972, 20972, fd_mu);
+    clear_status();
+    bound_cycles   = 0;
+    bound_samples  = 0;
+    bound_outer    = 0;
+    bound_error    = 0;
+    largest_eq_tap = 0;
+    largest_fd_tap = 0;
+    model_overflow = 0;
+
+    drive_gate(1, set / 8, set % 8);
+    sample_cycles(1);
+    fork
+      begin
+        sample_cycles(6);
+        tap_watch = 1;
+        sample_cycles(SETTLE_CYCLES - 6);
+        bound_window = 1;
+        sample_cycles(WINDOW_END - SETTLE_CYCLES);
+        bound_window = 0;
+      end
+      if (refuse_during) begin
+        sample_cycles(1000);
+        expect_step_refused(ALIGN_ADDRESS, {12'd0, 4'd10, 6'd0, 10'd100}, {12'd0, 4'(fd_mu), 6'd0, 10'd3},
+                            "ALIGN with FD_MU 10 during a read");
+        expect_step_refused(STAGE_ADDRESS + 12'd7, {8'd0, steps} ^ 32'h0000_0010, {8'd0, steps},
+                            "KI_ACQ 9 during a read");
+      end
+    join
+    drive_gate(0, set / 8, set % 8);
+    wait_idle();
+    tap_watch = 0;
+
+    // the stored sets, through the register port
+    stored_tap = 0;
+    for (int reader = 0; reader < 2; reader++) begin
+      read_tapset(reader, set, word);
+      if (word !== model.control.tapsets[reader][set])
+        fail($sformatf("%s corner: set %0d of reader %0d reads %h, model %h", corner, set, reader, word,
+                       model.control.tapsets[reader][set]));
+      if (word[247:224] !== steps)
+        fail($sformatf("%s corner: stored steps %h", corner, word[247:224]));
+      for (int j = 0; j < taps; j++)
+        if (magnitude(int'($signed(word[14 * j +: 14]))) > stored_tap)
+          stored_tap = magnitude(int'($signed(word[14 * j +: 14])));
+    end
+    read_register(STATUS_ADDRESS, data);
+
+    mean_error  = real'(bound_error) / real'(bound_samples > 0 ? bound_samples : 1);
+    outer_share = real'(bound_outer) / real'(bound_samples > 0 ? bound_samples : 1);
+    $display("%s corner: mean error %0.3f LSB, outer share %0.4f over %0d samples, largest taps %0d (stored %0d), fractional %0d, STATUS %h",
+             corner, mean_error, outer_share, bound_samples, largest_eq_tap, stored_tap, largest_fd_tap, data);
+
+    // error bound after settling
+    if (bound_cycles != WINDOW_END - SETTLE_CYCLES || bound_samples == 0)
+      fail($sformatf("%s corner: %0d samples in a window of %0d cycles", corner, bound_samples, bound_cycles));
+    if (mean_error > MEAN_ERROR_BOUND)
+      fail($sformatf("%s corner: mean error %0.3f above %0.1f", corner, mean_error, MEAN_ERROR_BOUND));
+    if (outer_share < OUTER_SHARE_LOW || outer_share > OUTER_SHARE_HIGH)
+      fail($sformatf("%s corner: outer share %0.4f outside %0.2f to %0.2f", corner, outer_share, OUTER_SHARE_LOW,
+                     OUTER_SHARE_HIGH));
+    if (largest_eq_tap > EQ_TAP_BOUND)
+      fail($sformatf("%s corner: equalizer tap reaches %0d", corner, largest_eq_tap));
+    if (stored_tap > EQ_TAP_BOUND)
+      fail($sformatf("%s corner: stored tap reaches %0d", corner, stored_tap));
+    if (largest_fd_tap > FD_TAP_BOUND)
+      fail($sformatf("%s corner: fractional-delay tap reaches %0d", corner, largest_fd_tap));
+    if (data[1:0] !== 2'b00 || model_overflow)
+      fail($sformatf("%s corner: history overflow, STATUS %h", corner, data));
+    expect_status($sformatf("%s corner", corner));
+  endtask
+
+  // both step corners of the error bound, with the refusals beside them
+  task automatic test_steps();
+    test_step_ranges();
+    corner_read("smallest", 24'h33_4040, 4, 1);
+    corner_read("largest", 24'h77_8585, 9, 6, 1);
+  endtask
+
   task automatic run_test();
     case (test)
       "workload":    test_workload();
@@ -1191,12 +1412,17 @@ module tb;
       "reader_b":    test_single(2);
       "reset_sample": test_reset_sample();
       "reset_reg":   test_reset_reg();
+      "resets": begin
+        test_reset_sample();
+        test_reset_reg();
+      end
       "reset_gated": test_reset_gated();
       "tapset":      test_tapset();
       "tables":      test_tables();
       "offset":      test_offset();
       "slip":        test_slip();
       "sector":      test_sector();
+      "steps":       test_steps();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     sample_cycles(40);
@@ -1219,10 +1445,10 @@ module tb;
       default: ;
     endcase
 
-    // large shifts, whose floor rounding drifts the taps, in runs that need no locked loop
-    if (test == "reset_sample" || test == "reset_reg") begin
-      loop_gains = {4'd12, 4'd5, 4'd9, 4'd3};
-      lms_steps  = {4'd12, 4'd9};
+    // the largest legal shifts, in runs that need no locked loop
+    if (test == "reset_sample" || test == "reset_reg" || test == "resets") begin
+      loop_gains = {4'd7, 4'd5, 4'd8, 4'd5};
+      lms_steps  = {4'd6, 4'd7};
     end
     start_up();
     run_test();
