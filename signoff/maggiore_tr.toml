@@ -106,12 +106,13 @@ reason    = "synthesis folds the fractional filter's coefficient registers into 
 
 # Each check runs from the checks' makefile alone, or from the top makefile
 # with its DEFs taken as they stand, so that a copy of the build never
-# rebuilds the layout. The files that each one reads are listed under needs.
+# rebuilds the layout. The planted file is named with -o, because the checks'
+# makefile goes by dates and would otherwise write it again from the layout. The files that each one reads are listed under needs.
 
 [[fault]]
 name    = "vt_mix_slvt_swap"
 build   = "tclsh tests/faults/vt_mix_slvt_swap.tcl build/checks/layout/6_final.def build/checks/layout/6_final.fault.def && mv build/checks/layout/6_final.fault.def build/checks/layout/6_final.def"
-command = "make -f checks/checks.mk check-vt-mix"
+command = "make -f checks/checks.mk -o build/checks/layout/6_final.def check-vt-mix"
 says    = "FAIL  vt_mix  SLVT"
 needs   = ["build/checks/layout/6_final.def", "build/checks/layout/6_final.odb",
            "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
@@ -119,7 +120,7 @@ needs   = ["build/checks/layout/6_final.def", "build/checks/layout/6_final.odb",
 [[fault]]
 name    = "gating_bypass"
 build   = "tclsh tests/faults/gating_bypass.tcl build/flow/synth/maggiore_tr.v build/flow/synth/maggiore_tr.fault.v && mv build/flow/synth/maggiore_tr.fault.v build/flow/synth/maggiore_tr.v"
-command = "make -f checks/checks.mk check-gating"
+command = "make -f checks/checks.mk -o build/flow/synth/maggiore_tr.v check-gating"
 says    = "FAIL  gating_share  0.0% of"
 needs   = ["build/flow/synth/maggiore_tr.v", "build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
            "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
@@ -128,7 +129,7 @@ needs   = ["build/flow/synth/maggiore_tr.v", "build/checks/layout/6_final.v", "b
 [[fault]]
 name    = "power_idle_activity"
 build   = "sh tests/faults/power_idle_activity.sh build/checks/power/6_final"
-command = "make -f checks/checks.mk check-power"
+command = "make -f checks/checks.mk -o build/checks/power/6_final/idle.saif check-power"
 says    = "FAIL  power_ratios  idle 100.0%"
 release = true
 needs   = ["build/checks/power/6_final/workload.saif", "build/checks/power/6_final/idle.saif",
@@ -152,7 +153,7 @@ needs   = ["build/flow/synth/maggiore_tr.v"]
 [[fault]]
 name    = "scan_cut_chain"
 build   = "make -f checks/checks.mk build/checks/faults/scan_shift/6_final.v && cp build/checks/faults/scan_shift/6_final.v build/checks/layout/6_final.v"
-command = "make -f checks/checks.mk check-scan-shift"
+command = "make -f checks/checks.mk -o build/checks/layout/6_final.v check-scan-shift"
 says    = "FAIL  scan_shift  1 of 16 chains differ from the stitch"
 needs   = ["build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
            "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
