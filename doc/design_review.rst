@@ -48,7 +48,7 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - The sample side executes only a request it has seen low and then
        high since its reset ended, and answers one already high with an
        error acknowledge.
-     - bench ``reset_sample``
+     - bench ``resets``
    * - 3
      - In single-reader fallback the read side waits for pairs from both
        buffers, so the output stalls, and the gated reader's aligner side and
@@ -133,7 +133,7 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - The waiting access is answered with ``reg_error`` when the
        synchronized reset state arrives. The channel stays busy until its
        own acknowledge has risen and fallen.
-     - bench ``reset_sample``
+     - bench ``resets``
    * - 15
      - A tap set is loaded between the eight 32-bit writes that update it,
        so the equalizer starts from half old and half new taps.
