@@ -263,7 +263,31 @@ tree, printed the miss (hold slack -14.5 ps before its moves and -14.2 ps
 after). The routed repair times the ports against the constraints as
 written at global route and read +9.0 ps, so it did not repair them.
 
-6 Open and not run
+6 Hold at the input ports (R29)
+===============================
+
+The routed repair now reads the mode's SDC afresh on the routed database,
+with the clock tree built, so that the input budgets count from the mean
+arrival of the routed tree, as sign-off's do. R29 reran the routing stages
+of R28 with that change. The repair added the hold buffers on the input
+paths, and the port-skew stage then moved 6 registers with 2 buffers. The
+figures below are from ``signoff run signoff/maggiore_tr.toml -j 8 --only
+slack,clocks,electrical,routing`` on R29.
+
+.. table:: Sign-off figures of R28 and R29
+
+   ============================  ====================  ====================
+   Figure                        R28                   R29
+   ============================  ====================  ====================
+   Setup, func SS (ps)           +12.1                 +12.1
+   Hold, func FF (ps)            -6.6                  +9.9
+   Hold, func SS (ps)            -18.9                 +22.7
+   Port skew, SS (ps)            27.0                  27.0
+   Clock skew (ps)               107.6                 107.6
+   Router violations             0                     0
+   ============================  ====================  ====================
+
+7 Open and not run
 ==================
 
 Global route still ends with 3 tracks of overflow in R28, among tap set A's
@@ -276,10 +300,11 @@ not tried, because no overflowing edge lay within 14 um of a pin edge. The
 register port pins were not moved, because none of the overflowing edges
 carried their nets.
 
-Sign-off's hold fails on R28 as listed in section 5, so R28 is not a
-sign-off candidate until those input paths are repaired against the
-reference that sign-off uses. The whole sign-off run, the own checks other
-than the floorplan check and the hand-off views were not run on it. The
+Sign-off's hold failed on R28 as listed in section 5 and passed on R29
+(section 6). The whole sign-off run, the own checks other
+than the floorplan check and the hand-off views were not run on R28 or
+R29. They run on the clean rebuild of the committed files, which also
+takes in the RTL changes of the step rounding. The
 floorplan check passes at both stages (14 and 17 rules).
 
 All runs were made with eight threads. R22 was built again with the
