@@ -541,8 +541,12 @@ module tb;
     if (measure) begin
       sample_cycles(settle);
       measuring = 1;
+      if (test == "workload")
+        $display("FIGURE full_load_from_ns %0.3f", $realtime);
       sample_cycles(length - settle);
       measuring = 0;
+      if (test == "workload")
+        $display("FIGURE full_load_to_ns %0.3f", $realtime);
     end else
       sample_cycles(length);
     drive_gate(0, head, zone);
@@ -1181,8 +1185,8 @@ module tb;
     if (!model.status[0])
       fail("no history overflow of reader A in the model");
 
-    // Slips stop at the drain. B's weakest legal loop starts far off frequency and the filter takes its largest
-    // step, so a few of these short reads end with a slip pending.
+    // Slips stop at the drain, which these short reads reach with B's weakest legal loop far off frequency and the
+    // filter at its largest step. The count of drains that begin with a slip pending is printed.
     configure(0, 3, 20972, 20972 + 6000, 4);
     clear_status();
     pending_drains = 0;
@@ -1191,6 +1195,9 @@ module tb;
     expect_status("short reads with the filter's step at its largest");
     $display("drains that began with a slip pending: %0d of 24", pending_drains);
 
+    weak_read(1.8, 2);
+    weak_read(-1.8, 3);
+
     // a reader at the top of its frequency range supplies too few samples and holds the pairs back
     word = tap_word(1, 7);
     word[239:224] = 16'h8080;
@@ -1198,6 +1205,55 @@ module tb;
     slow_read(0, 5, 8, 1500);
     slow_read(1, 7, 8, 3000);
     slow_read(1, 7, 4, 3000);
+  endtask
+
+  // fractional taps and outputs at full scale in the model
+  bit fd_watch         = 0;
+  int fd_saturated_tap = 0;
+  int fd_full_outputs  = 0;
+
+  always @(negedge clk_sample)
+    if (fd_watch) begin
+      for (int j = 0; j < 4; j++)
+        if (model.aligner.h[j] == (source.gain_b > 0.0 ? 32767 : -32768))
+          fd_saturated_tap++;
+      if (model.aligner.pair_valid[0] && (model.aligner.pb0 == 127 || model.aligner.pb0 == -128))
+        fd_full_outputs++;
+      if (model.aligner.pair_valid[1] && (model.aligner.pb1 == 127 || model.aligner.pb1 == -128))
+        fd_full_outputs++;
+    end
+
+  // Reader B at a fifth of A's level drives the fractional taps to their limit at the smallest step, and a step
+  // up in B's level then takes the filter's output to full scale before the taps come back. An inverted reader B
+  // gives the negative limit.
+  task automatic weak_read(real gain, int set);
+    int saturated_taps;
+    configure(0, 3, 20972, 20972, 4);
+    clear_status();
+    fd_saturated_tap = 0;
+    fd_full_outputs  = 0;
+    pending_drains   = 0;
+    source.gain_b = gain;
+    drive_gate(1, 0, set);
+    fd_watch = 1;
+    sample_cycles(2500);
+    saturated_taps = fd_saturated_tap;
+    source.gain_b = 11.0 * gain;
+    sample_cycles(600);
+    fd_watch = 0;
+    drive_gate(0, 0, set);
+    wait_idle();
+    source.gain_b = 7.2;
+    $display("reader B at gain %0.1f: %0d tap cycles at the limit, %0d outputs at full scale, %0d drains with a slip pending, model STATUS %b",
+             gain, saturated_taps, fd_full_outputs, pending_drains, model.status);
+    expect_status($sformatf("reader B at gain %0.1f", gain));
+    check_tapset(0, set, "weak reader B");
+    check_tapset(1, set, "weak reader B");
+    if (saturated_taps == 0)
+      fail($sformatf("no fractional tap of the model reached its limit with reader B at gain %0.1f", gain));
+    if (fd_full_outputs == 0)
+      fail($sformatf("no fractional filter output of the model reached full scale with reader B at gain %0.1f",
+                     11.0 * gain));
   endtask
 
   task automatic slow_read(int reader, int set, int fd_mu, int cycles);
