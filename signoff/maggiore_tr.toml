@@ -40,6 +40,16 @@ name  = "fakeram7_64x256"
 model = ["model/macros/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Power window
+# ------------------------------------------------------------------------------
+
+# Power is averaged over the workload run's full-load window, which the run
+# prints, so that start-up, loading and the drain do not dilute it.
+[power]
+from_ns = "full_load_from_ns"
+to_ns   = "full_load_to_ns"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
