@@ -347,16 +347,18 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit checks/floorplan_targets.tcl
 
-# Sign-off, then the project's own checks and the hand-off views, whose
-# power reports come from the power check. Each runs to the end, and any one
-# failing fails the target. Sign-off runs at a fixed number of jobs, so that
-# a run repeats exactly.
+# The project's own checks and the floorplan check first, since sign-off
+# plants its faults in a copy of the files that they build. Then sign-off and
+# the hand-off views, whose power reports come from the power check. Each
+# runs to the end, and any one failing fails the target. Sign-off runs at a
+# fixed number of jobs, so that a run repeats exactly.
 SIGNOFF_JOBS = 8
 
 signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
