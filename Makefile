@@ -357,7 +357,7 @@ SIGNOFF_JOBS = 8
 signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j 4 own-checks || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. clean_signoff.rst  Sign-off from a clean checkout
+.. ===========================================================================
+
+==============================
+Sign-off from a clean checkout
+==============================
+
+1 Run R30 and sign-off S22
+==========================
+
+R30 is ``make signoff`` in a fresh clone of commit ``fb47840`` with an empty
+build folder and an empty home folder, at the pinned thread counts (four for
+the flow, eight jobs for sign-off). It is the first layout of the RTL with
+rounded loop steps and without the underflow status, and of the floorplan
+of R28 with the routed repair of R29. Synthesis started at 02:03 and the GDS
+was written at 02:10. Sign-off ended at 02:50, and the project's own checks
+and the hand-off views followed.
+
+The verdict was::
+
+   SIGNOFF FAIL maggiore_tr (not signed off): 27 passed; failed: mutants,
+   clocks, faults; not applicable: frozen, antenna, rebuilt, levels
+
+.. table:: Failed items of S22
+
+   ==============================  ===============================================
+   Item                            Figure
+   ==============================  ===============================================
+   clocks, port skew, func SS      108.1 ps (at most 34.5), 4 of 79 port
+                                   registers of clk_sample over
+   clocks, port skew, func TT      65.8 ps, 3 of 79 over
+   clocks, port skew, func FF      41.9 ps, 1 of 79 over
+   mutants, all                    25 of 30 caught (at least 26), one more
+                                   proved equivalent
+   faults                          3 of 6 could not run: the files that they
+                                   plant a fault in did not exist yet
+   ==============================  ===============================================
+
+**Port skew.** The worst register, u_tr_b.u_lane_0.coefficient[5][7], and
+its neighbour [5][4] end scan chain 0, so they drive scan_out[0] and count
+as port registers. They lie at the far end of the south arm, behind reader
+B's unit gate and its lane gate, whose whole subtree is clocked 380 to
+400 ps after the root at SS against a mean register arrival of 258 ps. Both
+port-register steps of the flow refused to move a register across a clock
+gate, so neither could bring the pair nearer the mean. In R20 the chain ends
+happened to lie under gates near the mean. The fix is recorded in section 2.
+
+**Faults.** ``make signoff`` ran sign-off before the project's own checks,
+so the layout exports and the floorplan DEF that three of the faults are
+planted in were not yet built. ``make signoff`` now runs the floorplan
+check and the own checks first.
+
+**Mutants.** The five survivors change nothing that the ports show. Each was
+worked through against the specification, and no bench run can catch it.
+
+.. table:: Surviving mutants of S22
+
+   =====  ===================================================  =================================================
+   No.    Mutant                                               Reason no port shows it
+   =====  ===================================================  =================================================
+   8      test enable of the output stage's gate inverted      the gate then stays open in mission mode; it
+                                                               closes only outside a read, with no pair in
+                                                               flight, so only clock power differs
+   12     output_valid[2] takes output_valid[1] during a       the registered sample reset lasts at least two
+          sample reset instead of clearing                     cycles and stage 3 stays cleared, so the stray
+                                                               valid is cleared before it reaches det_valid
+   13     rounding of the equalizer step at a shift of 11      the register port refuses equalizer steps
+                                                               outside 3 to 7, so no written tap set holds 11
+   21     load_a stuck at 0 in the equalizer's load_any        every read loads both readers in the same
+                                                               cycle, so load_b gives the same load_any
+   24     acquire cleared rather than set by a sample reset    the loops and the equalizer use acquire only
+                                                               from the first run cycle of a read, at least
+                                                               five cycles after the reset ends
+   =====  ===================================================  =================================================
+
+The control-logic draw caught 18 of 20 (at least 14). Its two survivors, 98
+(reader A's aligner clock left open in a reader-B-only read) and 104 (a
+pending slip kept through the drain), also change only clock power or
+state that the next read clears. Mutants 13 and 21 lie in logic that the
+ports cannot reach: the rounding for step values that the port refuses, and
+an OR of two loads that always come together. Survivor 12 is a reset that a
+longer reset makes redundant. These are listed as open in the README.
+
+Sign-off's figures of S22 that passed are given below.
+
+.. table:: Figures of S22
+
+   =====================================  ======================
+   Figure                                 S22
+   =====================================  ======================
+   Synthesized cells                      45,570
+   Placed cells                           54,127
+   Die area                               23,852 um2
+   Setup, func SS                         +11.6 ps
+   Hold, func FF / SS / TT                +4.8 / +9.5 / +6.5 ps
+   Clock skew                             185.3 ps
+   Mean clock arrival, SS / FF            258.4 / 145.2 ps
+   Static IR drop                         0.93% (6.5 mV)
+   Power, whole workload run              58.67 mW, 38.87 of it
+                                          SRAM macros
+   Wire length                            413,462 um
+   Router violations, DRC                 0, 0
+   Coverage, lines / branches             99.29% / 99.12%
+   =====================================  ======================
+
+The power and IR figures of S22 still average the whole workload run. The
+bench now prints the full-load window, and sign-off takes its power there.
