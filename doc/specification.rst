@@ -1175,7 +1175,8 @@ and changes nothing (Maggiore-TR interface, section 4.2). A tap set that
 was never written can still hold any value. The loops then follow the same
 rules with it, but only the legal ranges are specified to settle.
 
-**Range ends.** The ranges were set with the reference model on the read
+**Range ends.** The ranges were set with reads of the reference model
+during the design, outside the project's committed tests, on the read
 signal given below, at the corner combinations of the other steps and at
 frequency offsets of 200 and 1000 ppm from the programmed frequency. The
 lower end of each range is the smallest step that still settles within the
@@ -1205,7 +1206,7 @@ gives what the value beyond each end does.
            times in a read                            4,000 at 9
    ======  =========================================  =========================================
 
-**Settling and error bound.** In the model runs a read settles within
+**Settling and error bound.** In those model reads a read settles within
 4,000 cycles wherever its steps lie in their ranges. These runs took the
 corners below, every pair of KP and KI with mid-range MU and FD_MU, and
 every MU and FD_MU with mid-range loop gains. The 4,000 cycles cover the
@@ -1249,21 +1250,21 @@ The read gate is first captured high in cycle *e* (section 4.5) and stays
 high for at least 12,000 cycles. Every sample z on ``det_data`` with its
 ``det_valid`` bit high in cycles e+4,000 to e+11,999 is measured, with d(z)
 the decision of section 4.4 for L = 72. The bounds are listed below with
-the reference model's figures for 80 reads per corner (sets 0 to 7, ten
-seeds each).
+the figures of the testbench's ``steps`` run in sign-off run S22, which
+reads set 1 at the smallest corner and set 6 at the largest.
 
 .. table:: Error bound after settling
 
    =============================================  ==============  ============  ============
-   Quantity                                       Bound           Model,        Model,
+   Quantity                                       Bound           S22,          S22,
                                                                   smallest      largest
    =============================================  ==============  ============  ============
-   mean of abs(z - d(z)) over the window          at most 6.0     4.0 to 4.2    2.4
+   mean of abs(z - d(z)) over the window          at most 6.0     4.14          2.38
                                                   LSB
-   share of samples with d(z) = +L or -L          0.40 to 0.60    0.50          0.50
-   largest equalizer tap magnitude, in any        at most 6,143   3,024         2,653
+   share of samples with d(z) = +L or -L          0.40 to 0.60    0.501         0.496
+   largest equalizer tap magnitude, in any        at most 6,143   2,882         2,612
    cycle of the read and in the stored set
-   largest fractional-delay tap magnitude, in     at most 24,575  22,480        20,162
+   largest fractional-delay tap magnitude, in     at most 24,575  22,112        20,089
    any cycle of the read
    STATUS TR_A_OVERFLOW and TR_B_OVERFLOW         never set       never set     never set
    =============================================  ==============  ============  ============
