@@ -15,9 +15,13 @@ recovers the symbol timing of each reader with its own interpolated loop,
 aligns the two symbol streams, and combines them in an adaptive 2-D
 equalizer that gives two 8-bit samples per cycle to the soft detector.
 
-The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz. It holds
-about 80,000 placed cells and eight SRAM macros. The analog front end abuts
-it at the south-west, so the outline is an L.
+The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz, with
+eight SRAM macros. At TAPS_PER_READER = 16 it synthesizes to 45,570
+standard cells and holds 54,127 once placed and routed (run R30, as counted
+by sign-off run S22). The requirements estimated about 80,000 placed cells,
+but the design at the top of the tap range synthesizes to fewer, and it is
+not padded. The analog front end abuts it at the south-west, so the outline
+is an L.
 
 The design is described at the register-transfer level wherever an output
 depends on it, because the reference model follows the RTL cycle for cycle
@@ -1417,10 +1421,20 @@ the analog front end owns. The notch carries a hard placement blockage and an
 obstruction on every routing and cut layer, the power grid's included, and no
 row crosses it. On M4, M5 and V4 the obstruction stops 0.2 um short of the
 notch's inner edges, because the ADC and clock pins lie on those edges and an
-obstruction that touches a pin is a short to the router. The row whose lower rail lies on the notch's top edge is
-removed as well, because that rail would be cut by the obstruction. Signals
-route on M2 to M7 (cell pins on M1), clocks on M4 to M7, and M8 and M9 carry
-only the power mesh.
+obstruction that touches a pin is a short to the router. The row whose
+lower rail lies on the notch's top edge is removed as well, because that
+rail would be cut by the obstruction. Signals route on M2 to M7 (cell pins
+on M1), clocks on M4 to M7, and M8 and M9 carry only the power mesh.
+
+No cell is placed at the inner corner itself. Three 5.4 um squares meet
+there, one at the inner end of each arm and one in the body (x 63.72 to
+74.52 and y 69.12 to 74.52 above the notch, x 69.12 to 74.52 and y 63.72 to
+69.12 beside it). They carry a hard placement blockage and have no rows, so
+that no cell, tap or end cap lies in them, and routing over them is free.
+Every wire between the two arms turns this corner, where the notch
+obstruction already takes part of the tracks, and cells placed up to it
+took about a quarter of the rest for their own pins, so the global route of
+R20 overflowed there. The size is the flow setting INNER_CORNER_KEEPOUT.
 
 8.1 Outline
 -----------
@@ -1430,24 +1444,30 @@ every flop at the area of its SDFH scan twin, and the SRAM macros over the
 area of the L. With A the L area at 62% and the notch a fifth of the box, the
 box side is S = sqrt(A / 0.8) and the notch side N = S sqrt(0.2). The box is
 rounded to 0.54 um (two rows) and the notch to 0.27 um, so that the notch's
-edges fall on the row and site grid of a core inset by 1.08 um. The table
-below gives the derivation from the synthesized netlist at
-TAPS_PER_READER = 16, with which the RTL is frozen.
+edges fall on the row and site grid of a core inset by 1.08 um.
 
-.. table:: Outline derivation
+The outline was derived at RTL freeze from the synthesized netlist of run
+R16 at TAPS_PER_READER = 16, whose standard cells with scan flops took
+6,848 um2, and it has been fixed since. Sign-off holds the die area to at
+most 23,852 um2, the 154.44 um box. The table below repeats the derivation
+for the netlist of run R30, which fills the fixed outline to 62.4%, within
+the 1.5 points that the floorplan rules allow.
+
+.. table:: Outline derivation, run R30
 
    ======================================  ================================
    Quantity                                Value
    ======================================  ================================
-   Standard cells after synthesis          45,639 cells, 6,397 um2
-   Scan swap of 6,187 flops                +451 um2
-   Standard cells with scan flops          6,848 um2
+   Standard cells after synthesis          45,570 cells, 6,429 um2
+   Scan swap of 6,206 flops                +452 um2
+   Standard cells with scan flops          6,881 um2
    SRAM macros (eight)                     5,025 um2
-   L area for 62%                          19,150 um2
-   Bounding box                            154.44 x 154.44 um
+   L area for 62%                          19,204 um2
+   Box side from the L area, rounded       154.98 um
+   Bounding box, fixed                     154.44 x 154.44 um
    Notch                                   69.12 x 69.12 um (20.0%)
    L area as built                         19,074 um2
-   Utilization as built                    62.2%
+   Utilization as built                    62.4%
    Core inset                              1.08 um
    ======================================  ================================
 
@@ -1456,7 +1476,8 @@ TAPS_PER_READER = 16, with which the RTL is frozen.
 
 The data flow sets the regions below. Reader A's bus enters on the notch's
 top edge and reader B's on its right edge, and both streams meet at the inner
-corner, where the elastic buffers and the aligner sit.
+corner, where the elastic buffers and the aligner sit. The contents are
+those of run R30 after placement.
 
 .. table:: Regions
 
@@ -1464,58 +1485,87 @@ corner, where the elastic buffers and the aligner sit.
    Region      Bounds (um)                         Contents
    ==========  ==================================  ===================================
    West arm    x 0 to 69.12, y 69.12 to 154.44     u_tr_a and its tables, tap set A,
-                                                   part of the register port
+                                                   a third of reader A's equalizer
+                                                   half, part of the register port
    South arm   x 69.12 to 154.44, y 0 to 69.12     u_tr_b and its tables, most of the
-                                                   aligner, reader A's equalizer half
+                                                   aligner, most of reader B's
+                                                   equalizer half, the output stage
+                                                   at its inner end
    Body        x 69.12 to 154.44, y 69.12 to       elastic buffers at the inner corner,
-               154.44                              reader B's equalizer half, control
-                                                   and register port on the north
-                                                   edge, output stage on the east
-                                                   edge, tap set B
+               154.44                              most of reader A's equalizer half,
+                                                   the rest of reader B's, control and
+                                                   register port on the north edge,
+                                                   tap set B
    ==========  ==================================  ===================================
 
-The readers follow their ADC pins and tables: u_tr_a lies wholly in the west
-arm and u_tr_b three quarters in the south arm. The equalizer halves are not
-fenced. Their widest connections are the tap words to control and the partial
-sums to the output stage, not the 16-bit sample streams, and the placer puts
-them where these are short, in the south arm's inner end and the body. The
-placement density is 0.60, because at 0.68 the placer split one half between
-the west arm and the body, across the inner corner, and its adder trees then
-ran over long wires. No region may exceed 70% after placement. The table below
-gives the cells and area of each unit by region after placement, macros
-included.
+The readers follow their ADC pins and tables, and in R30 each lies wholly in
+its own arm. The equalizer halves are not fenced. Their widest connections
+are the tap words to control and the partial sums to the output stage, not
+the 16-bit sample streams, and the placer puts them where these are short.
+In R30 reader A's half has 65% of its cells in the body and 35% in the west
+arm, and reader B's half 61% in the south arm and 39% in the body. Reader
+A's half is therefore split across the inner corner, as a half of P14 was,
+but its paths meet setup on the extracted layout of R30 (worst 5.9 ps at
+SS). The output stage lies at the inner end of the south arm, just below the
+inner corner, about 80 um from the detector pins. The placement density is
+0.60, because in P14 the placer split one half between the west arm and the
+body, across the inner corner, and its adder trees then ran over long wires.
+The placer aims at 85% of the routing capacity, which keeps the cells around
+the tap-set write words from filling the tracks there (R28). No region may exceed
+70% after placement. The table below gives the cells and area of each unit
+by region after placement, macros included.
 
-.. table:: Cells and area by unit and region after placement (cells / um2)
+.. table:: Cells and area by unit and region after placement, run R30 (cells / um2)
 
    ======================  ===============  ===============  ===============
    Unit                    West arm         South arm        Body
    ======================  ===============  ===============  ===============
-   u_tr_a                  4,393 / 1,385    0                0
-   u_tr_b                  973 / 136        3,341 / 1,241    69 / 10
-   u_aligner               70 / 13          5,352 / 900      985 / 623
-   u_equalizer.u_half_a    0                8,557 / 1,269    2,929 / 462
-   u_equalizer.u_half_b    2,934 / 434      46 / 7           8,633 / 1,300
-   u_equalizer, output     0                69 / 11          667 / 98
-   u_control               644 / 1,661      0                1,067 / 1,745
-   u_registers             1,114 / 199      53 / 7           1,300 / 243
-   top level               1,172 / 78       1,443 / 88       2,453 / 150
-   Utilization             66.2%            59.7%            63.6%
+   u_tr_a                  4,531 / 1,405    0                0
+   u_tr_b                  2 / 1            4,538 / 1,401    10 / 3
+   u_aligner               143 / 25         5,547 / 940      624 / 562
+   u_equalizer.u_half_a    3,934 / 600      49 / 8           7,402 / 1,131
+   u_equalizer.u_half_b    0                7,069 / 1,038    4,478 / 709
+   u_equalizer, output     6 / 1            667 / 100        72 / 9
+   u_control               369 / 1,614      2 / 0            1,336 / 1,791
+   u_registers             1,023 / 181      60 / 8           1,357 / 258
+   top level               1,581 / 101      1,341 / 79       2,764 / 167
+   Utilization             66.6%            60.6%            63.6%
    ======================  ===============  ===============  ===============
 
 8.3 Macros
 ----------
 
-Every SRAM has all its pins on one edge, on M4. Only R0 (pins west) and MY
-(pins east) are used, because a rotation would lay the macro's M4 supply pins
+Every SRAM has all its pins on one edge, on M4. R0 turns the pins west, MY
+and R180 turn them east, and R180 also turns the pin map upside down. R90
+and R270 are not used, because they would lay the macro's M4 supply pins
 parallel to the M5 straps above it. Each macro's pin edge faces the logic it
 serves, and a band of 10 um along that edge holds no other macro, for the
 hold buffers of its inputs. No macro lies within 10 um of the notch's edges
 or in the 10 um square at the inner corner, and the tap sets sit on the
 north edge, away from the inner corner. Every wire between the two arms
 passes the inner corner, so elastic buffer A stands 20 um east of it. At
-10 um the global route overflowed along its pin edge. Reader B's side of the
-aligner is placed east of buffer B, which therefore faces east. No row lies within
-4 um of a macro's side or 2 um of its top and bottom. The macros are placed
+10 um the global route of R12 overflowed along its pin edge. Reader B's side
+of the aligner is placed east of buffer B, which therefore faces east. No row
+lies within 4 um of a macro's side or 2 um of its top and bottom.
+
+The two tap sets face the control logic between them, A from the west and B
+from the east. A tap set's read word leaves from the lowest 12.3 um of its
+pin edge and its write word from 19.5 to 31.8 um up, with a pin on every M4
+track. Tap set A is placed R180, so that the pin bands of the two sets are
+staggered, as listed below. Upright, the two read words and the two write
+words crossed the control region on the same rows, and the global route of
+R22 overflowed there.
+
+.. table:: Tap-set pin bands (um)
+
+   ==============  ======  ===============  ===============
+   Tap set         Orient  Read word, y     Write word, y
+   ==============  ======  ===============  ===============
+   A (u_tapset_a)  R180    141.1 to 153.3   121.6 to 133.8
+   B (u_tapset_b)  R0      106.6 to 118.8   126.1 to 138.3
+   ==============  ======  ===============  ===============
+
+The write words still share 7.7 um of rows. The macros of run R30 are placed
 as listed below (lower left corner).
 
 .. table:: Macro placement
@@ -1529,7 +1579,7 @@ as listed below (lower left corner).
    u_tr_b.u_table_1.u_macro      fakeram7_128x64      R0      107.51, 24.86     west, u_tr_b
    u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    R0      89.12, 74.16      west, aligner
    u_aligner.u_buffer_b.u_macro  fakeregfile_64x64    MY      117.48, 74.16     east, aligner B
-   u_control.u_tapset_a.u_macro  fakeram7_64x256      MY      29.96, 106.56     east, control
+   u_control.u_tapset_a.u_macro  fakeram7_64x256      R180    29.96, 106.58     east, control
    u_control.u_tapset_b.u_macro  fakeram7_64x256      R0      120.11, 106.56    west, control
    ============================  ===================  ======  ================  ==============
 
@@ -1572,15 +1622,18 @@ are listed below.
    M1     rows        0.018   rail          0.27 (rows)  M2
    M2     rows        0.018   rail          0.27 (rows)  M5
    M5     vertical    0.120   0.072         2.7          M6, SRAM M4 pins
-   M6     horizontal  0.288   0.096         2.7          M7 (cut pitch 0.078)
+   M6     horizontal  0.288   0.096         5.4          M7 (cut pitch 0.078)
    M7     vertical    0.544   0.480         10.8         M8
    M8     horizontal  1.600   1.600         10.8         M9 (cut pitch 0.114)
    M9     vertical    1.600   1.600         10.8         supply pins
    =====  ==========  ======  ============  ===========  ====================
 
-M5 and M6 run at half the kit's pitch because the cells draw about
-6 W/mm2 at 1.45 GHz. The cut pitches keep the V6 and V8 arrays within the
-kit's spacing rules. Static IR drop is limited to 3% per rail.
+M5 runs at half the kit's pitch because the cells draw about 6 W/mm2 at
+1.45 GHz. M6 keeps the kit's 5.4 um pitch, because at 2.7 um its straps took a
+third of the horizontal tracks where the tap-set words cross the control
+region (R20 to R22). The cut pitches keep the V6 and V8 arrays within the
+kit's spacing rules. Static IR drop is limited to 3% per rail, and sign-off
+run S22 reads 0.93% on VDD and 0.86% on VSS.
 
 8.6 Scan
 --------
@@ -1592,18 +1645,21 @@ After a first global placement the flops are ordered by location, in bands of
 5.4 um swept east and west in turn, and stitched from QN to SI into the
 chains below. A chain whose last flop would be the first stage of a
 synchronizer ends on the flop before it instead, and scan_out is taken from
-the last flop's QN, so every chain inverts.
+the last flop's QN, so a chain inverts at every stage, and from end to end
+when its length is odd. The chains of run R30 are listed below.
 
-.. table:: Scan chains
+.. table:: Scan chains, run R30
 
-   ========  ==========  =====================  ==============
-   Chains    Clock       Flops                  Ports
-   ========  ==========  =====================  ==============
-   0 to 14   clk_sample  clk_sample flops, in   scan_in[0..14]
-                         equal runs (404)       scan_out[0..14]
-   15        clk_reg     every clk_reg flop     scan_in[15]
-                         (127)                  scan_out[15]
-   ========  ==========  =====================  ==============
+   ============  ==========  =====================  ==============
+   Chains        Clock       Flops                  Ports
+   ============  ==========  =====================  ==============
+   0 to 14       clk_sample  clk_sample flops, 405  scan_in[0..14]
+                             in each chain but      scan_out[0..14]
+                             3, 7, 11 and 14,
+                             which hold 406
+   15            clk_reg     every clk_reg flop     scan_in[15]
+                             (127)                  scan_out[15]
+   ============  ==========  =====================  ==============
 
 8.7 Floorplan rules
 -------------------
@@ -1639,15 +1695,16 @@ rules below, and fails on any miss.
 8.8 Clock tree
 --------------
 
-clk_sample enters at the notch's inner corner, near the middle of the L.
-The ten gates on its root net, the eight unit gates of section 6.1, the
-controller's tap-word gate and the register executor's busy gate, are set in
-two rows 4 um east and 4 um north of the root pin before the tree is built,
-so that every unit's subtree starts at the root. Group gates are placed by
-the placer next to the registers that they drive. The tree builder then
-buffers the root net and the output of every gate, with the sinks
-clustered. clk_reg enters on the north edge and has a tree of its own for
-the register port and its gated data registers.
+clk_sample enters at the notch's inner corner, near the middle of the L, on
+the notch's top edge at x 67.1 um. The ten gates on its root net, the eight
+unit gates of section 6.1, the controller's tap-word gate and the register
+executor's busy gate, are set before the tree is built in two rows that
+start 1 um beyond the inner-corner keep-out, at x 75.52 um and y 75.52 and
+76.06 um, 1.62 um apart along a row, so that every unit's subtree starts at
+the root. Group gates are placed by the placer next to the registers that
+they drive. The tree builder then buffers the root net and the output of
+every gate, with the sinks clustered. clk_reg enters on the north edge and
+has a tree of its own for the register port and its gated data registers.
 
 The SRAM clock pins are taken off their nets before the tree is built, so
 that the tree builder does not give the macros a tree of their own. After
@@ -1669,30 +1726,62 @@ that clocks them, onto a BUFx4f of their own beside them. The buffer is fed
 from the net above that leaf which brings them nearest the mean, never
 across a gate or an odd number of inverters. Moving such registers onto
 upper nets directly, without the buffer, left clock pins with a slew of
-204 ps at TT against the limit of 60 ps.
+204 ps at TT against the limit of 60 ps (S17).
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean register arrival of the built tree. Setup and
 hold are repaired at SS and FF after the tree, hold to 10 ps beyond zero,
 and again on the global route and on the extracted routed database, hold
-there to 5 ps. The arrivals after the tree, on placement parasitics, are
-listed below. On the extracted layout the mean register arrival is 253 ps
-at SS and 144 ps at FF, the spread of the register arrivals 100 ps, and the
-worst clock-pin slew 30 ps at TT.
+there to 5 ps. The routed repair reads the mode's constraints afresh on the
+routed tree, because the mean arrival written at global route had left
+input ports 15 to 20 ps short of hold once the tree was routed.
 
-.. table:: Clock arrival after the tree (ps)
+The tree of run R30 is described below. Its roots are the two clock ports.
+The ten gates on the clk_sample root net do not stay in the rows beyond the
+keep-out. On the final layout each stands among the logic that it clocks,
+16 to 96 um (Manhattan) from the root pin, for example u_gate_tr_a at
+x 21.9, y 101.8 in the west arm and u_gate_tr_b at x 78.9, y 28.9 in the
+south arm, and only their enable gates remain near the inner corner. The
+arrivals after the tree, on placement parasitics, are listed below.
 
-   ==================================  ======  ======
-   Sinks                               SS      FF
-   ==================================  ======  ======
-   clk_sample registers, mean          257.0   146.1
-   u_tr_a tables                       184.0   104.9
-   u_tr_b tables                       207.5   108.3
-   u_control tap set A                 158.7   91.3
-   u_control tap set B                 135.6   83.3
-   u_aligner elastic buffer A          261.4   135.9
-   u_aligner elastic buffer B          219.1   115.9
-   ==================================  ======  ======
+.. table:: Clock arrival after the tree, run R30 (ps)
+
+   ==================================  ===============  ===============
+   Sinks                               SS               FF
+   ==================================  ===============  ===============
+   clk_sample registers, mean          263.7            147.9
+   u_tr_a table 0 / table 1            188.7 / 189.4    103.2 / 104.0
+   u_tr_b table 0 / table 1            314.5 / 315.0    158.4 / 158.9
+   u_control tap set A                 169.7            92.6
+   u_control tap set B                 162.5            96.7
+   u_aligner elastic buffer A          273.3            142.7
+   u_aligner elastic buffer B          249.3            139.7
+   ==================================  ===============  ===============
+
+The SRAM clock pins were aimed at 94.8 ps at FF, 40 ps before the mean
+register arrival of 134.8 ps when they were connected, and the repair that
+follows moved that mean to 147.9 ps. Reader A's tables and both tap sets
+end 44 to 55 ps before the mean at FF. Reader B's tables were connected at
+127.0 and 137.1 ps, the nearest of the nets tried, and end 10.5 ps after
+the mean at FF and 51 ps after it at SS, so they miss the aim.
+
+The extracted insertion delay of run R30 is listed below, over the clock
+pins of the registers and SRAMs, from the timing report of the final
+database in the mission mode. The figures are setup arrivals, with the late
+derate. Sign-off run S22 reads a mean register arrival of 258.4 ps at SS
+and 145.2 ps at FF for clk_sample, a clock skew of 185.3 ps and a worst
+clock-pin slew of 44.2 ps at TT, against the limit of 60 ps.
+
+.. table:: Insertion delay on the extracted layout, run R30 (ps)
+
+   ==========  ======  =====  =======  =======  =======  =======
+   Clock       Corner  Pins   Minimum  Mean     Maximum  Spread
+   ==========  ======  =====  =======  =======  =======  =======
+   clk_sample  SS      6,091  165.7    282.6    443.4    277.8
+   clk_sample  FF      6,091  94.9     157.5    229.3    134.5
+   clk_reg     SS      129    167.6    170.2    171.3    3.7
+   clk_reg     FF      129    97.8     101.1    102.4    4.6
+   ==========  ======  =====  =======  =======  =======  =======
 
 8.9 Port registers after routing
 --------------------------------
@@ -1700,9 +1789,10 @@ worst clock-pin slew 30 ps at TT.
 Every register on a port path must lie within 5% of the period of the mean
 register arrival of its clock, at every corner (34.5 ps for clk_sample). The
 moves after the tree are judged on placement parasitics, which put single
-registers up to 35 ps off their extracted arrival, and they never delay an
-early register. The port registers are therefore checked again on the routed
-and repaired database, on extracted wires, before the fill cells go in.
+registers up to 35 ps off their extracted arrival in R19, and they never
+delay an early register. The port registers are therefore checked again on
+the routed and repaired database, on extracted wires, before the fill cells
+go in.
 
 A port register more than 28 ps off the mean at SS or FF is moved. A late
 register is taken onto a net above its leaf, directly or through a buffer of
@@ -1713,33 +1803,40 @@ and only its change in arrival and slack is added to the extracted figures.
 The candidate that brings the register nearest the mean is kept, provided
 that every path launched or captured by the register, or by another register
 under the same gate, keeps 5 ps of setup and hold slack, or what it had if
-that was less. A register that is moved
-earlier can also lose a hold buffer that drives its data pin alone, because
-the earlier clock returns that hold. Only the new buffers are legalized, and
-the touched clock and data nets are routed again.
+that was less. A register that is moved earlier can also lose a hold buffer
+that drives its data pin alone, because the earlier clock returns that
+hold. Only the new buffers are legalized, and the touched clock and data
+nets are routed again.
 
-The table below gives the port registers of clk_sample and the worst slack
-on the extracted layout before and after these moves, from the flow's own
-extraction with the mission-mode constraints.
+The table below gives the port registers and the worst slack on the
+extracted layout of run R30 before and after these moves, from the flow's
+own extraction with the mission-mode constraints.
 
-.. table:: Port registers on the routed layout
+.. table:: Port registers on the routed layout, run R30
 
    ========================================  =================  =================
    Quantity                                  Before             After
    ========================================  =================  =================
-   Mean register arrival, SS / FF (ps)       255.0 / 144.5      255.2 / 144.6
-   Worst register, SS (ps from the mean)     +44.3              -25.9
-   Registers beyond 34.5 ps                  3                  0
-   Worst setup / hold slack (ps)             17.0 / 9.5         4.2 / 6.7
-   Registers moved                                              11
-   Buffers added                                                14
+   Mean register arrival, SS / FF (ps)       260.4 / 146.0      260.5 / 146.1
+   Worst register, SS (ps from the mean)     +103.2             +106.8
+   Registers beyond 34.5 ps at SS            4                  4
+   Worst setup / hold slack (ps)             4.7 / 10.6         6.0 / 5.1
+   Registers moved                                              10
+   Buffers added                                                9
    Router violations                                            0
    ========================================  =================  =================
 
-Note that a new load on a clock gate's output delays every register under
-that gate, and the estimate of that delay can fall short. The worst setup
-path after the moves starts at a register of u_equalizer.u_half_a.u_history
-whose gate also feeds a moved register, and keeps 4.2 ps rather than 5 ps.
+Four clk_sample port registers stay beyond the bound in R30:
+u_tr_b.u_lane_0.coefficient[5][7] and [5][4], u_tr_b.history[44] and
+u_aligner.sample_a_3[12]. Each is the first or last flop of a scan chain
+(scan_in[0], scan_in[1], scan_in[3] and scan_out[0]), which makes it a port
+register. No move brought coefficient[5][7] or sample_a_3[12] nearer the
+mean, because none may cross a clock gate, and the moves of the other two
+left them 80 ps and 69 ps late. Reader B's timing recovery is clocked late
+in R30. The tree clocked its port registers at up to 394 ps at SS, against a
+mean of 257 ps, and its tables at 315 ps. Sign-off run S22 fails port skew
+on these registers (108.1 ps at SS with 4 of 79 over, 65.8 ps at TT and 41.9
+ps at FF).
 
 9 Sign-off
 ==========
