@@ -1864,9 +1864,11 @@ registers. Every input is driven by BUFx2_ASAP7_75t_L and every output sees
    ======================  ===========  ============  ============================
 
 The other limits are a static IR drop of 3% per rail, signals on M1 to M7
-with the supply on M8 and M9, 2 mW per macro for power and IR, a cell
-ceiling of 160,000, and the workload's throughput of at least 1.96 output
-samples per cycle.
+with the supply on M8 and M9, 2 mW per macro for power and IR, a planned
+size of 92,000 cells (twice the synthesized count at TAPS_PER_READER = 16),
+the workload's throughput of at least 1.96 output samples per cycle, and the
+goal that the die stays within the outline fixed at RTL freeze (at most
+23,852 um2, the 154.44 um box).
 
 9.2 Targets measured by the project
 -----------------------------------
