@@ -106,3 +106,78 @@ Sign-off's figures of S22 that passed are given below.
 
 The power and IR figures of S22 still average the whole workload run. The
 bench now prints the full-load window, and sign-off takes its power there.
+
+The five worst setup paths at SS and hold paths at FF in func mode are
+listed below, from sign-off's own path reports of S22.
+
+.. table:: Worst paths of S22, func mode
+
+   ======  ===========  ==========================================  ==========================================
+   Check   Slack (ps)   Start                                       End
+   ======  ===========  ==========================================  ==========================================
+   setup   +11.6        u_equalizer.u_half_a.u_history, slice 73    u_equalizer.u_half_a.u_groups, slice 103
+   setup   +12.4        u_aligner.sample_a_3[2]                     u_aligner.u_filter.term_4[2][8]
+   setup   +12.9        u_equalizer.u_half_b.u_history, slice 42    u_equalizer.u_half_b.u_groups, slice 58
+   setup   +13.0        u_equalizer.u_half_a.u_history, slice 58    u_equalizer.u_half_a.u_groups, slice 249
+   setup   +13.1        u_equalizer.u_half_b.u_history, slice 42    u_equalizer.u_half_b.u_groups, slice 57
+   hold    +4.8         u_equalizer.u_output.output_valid[5][1]     u_equalizer.u_output.det_valid[1]
+   hold    +5.6         u_equalizer.u_output.u_det, slice 9         u_equalizer.u_output.det_valid[1]
+   hold    +7.4         u_equalizer.u_half_b.u_window, slice 48     u_equalizer.u_half_b.u_window, slice 61
+   hold    +10.2        u_equalizer.u_half_b.u_history, slice 172   u_equalizer.u_half_b.u_history, slice 187
+   hold    +10.3        u_equalizer.u_half_b.u_history, slice 157   u_equalizer.u_half_b.u_history, slice 202
+   ======  ===========  ==========================================  ==========================================
+
+The clocks of R30 are listed below. Mean arrival and skew are sign-off's
+(S22). Insertion delay is the spread of the register clock pins' arrivals in
+``make timing`` on the same layout, the flow's own extraction without OCV.
+
+.. table:: Clocks of R30 (ps)
+
+   ===========  ======  ============  =============================  ======
+   Clock        Corner  Mean arrival  Insertion, min / mean / max    Skew
+   ===========  ======  ============  =============================  ======
+   clk_sample   SS      258.4         165.7 / 282.6 / 443.4          185.3
+   clk_sample   FF      145.2         94.9 / 157.5 / 229.3           \-
+   clk_reg      SS      158.2         167.6 / 170.2 / 171.3          \-
+   clk_reg      FF      94.8          97.8 / 101.1 / 102.4           \-
+   ===========  ======  ============  =============================  ======
+
+2 Sign-off S23 on R30
+=====================
+
+S23 ran ``--only bench,coverage,mutants,power,ir,faults,goals,record`` on
+the R30 layout with the bench of commit ``0dedb8f``, which adds the weak
+reader-B reads and the full-load window, and with the own checks' files in
+place.
+
+.. table:: Figures of S23
+
+   =====================================  ======================
+   Figure                                 S23
+   =====================================  ======================
+   Bench, coverage                        pass, 100% lines and
+                                          branches
+   Mutants, all / control                 26 of 30 / 18 of 20
+   Power at full load (13,426 to          99.77 mW, 56.30 of it
+   21,706 ns of the workload run)         SRAM macros
+   Static IR drop at full load            1.68% (11.8 mV)
+   Faults                                 6 of 6 caught
+   =====================================  ======================
+
+Goals and record failed as expected in a partial run: the die area is
+measured only by a whole run, and the record then held the power of S21.
+The record was renewed from ``--only bench,power,ir --record`` on R30.
+
+3 What to change next
+=====================
+
+The clock tree is the main source of lost margin. The unit gates are set
+beside the root before the tree is built but end next to their loads, and
+reader B's subtree then arrives up to 185 ps after the mean at SS. Holding
+the unit gates at the root (placement status locked through the tree) would
+shorten that subtree, and the port-register steps would then need few
+moves. The worst setup paths all run from the equalizer histories into the
+group adders of the same half, so a pipeline register there would give
+20 to 30 ps, at the cost of one cycle of adaptation delay, which the loop
+latency allows. Hold margin is thinnest on ``det_valid[1]`` at the output
+stage, where a hold buffer on that one input would give 10 ps.
