@@ -178,6 +178,6 @@ the unit gates at the root (placement status locked through the tree) would
 shorten that subtree, and the port-register steps would then need few
 moves. The worst setup paths all run from the equalizer histories into the
 group adders of the same half, so a pipeline register there would give
-20 to 30 ps, at the cost of one cycle of adaptation delay, which the loop
-latency allows. Hold margin is thinnest on ``det_valid[1]`` at the output
+20 to 30 ps, at the cost of one more cycle of latency at ``det_data`` and in
+the LMS update, which is an RTL change. Hold margin is thinnest on ``det_valid[1]`` at the output
 stage, where a hold buffer on that one input would give 10 ps.
