@@ -149,28 +149,35 @@ Idle standard-cell power is 2.7% of full load, and one reader 50.1% (A) or
 48.2% (B), against the limits of 15% and 60%. The SRAM figures are those of
 their typical Liberty views and are estimates.
 
+Sign-off's power check takes the same full-load window of the workload run
+(13,426 to 21,706 ns) and gives 99.77 mW in run S23. Of that, 56.30 mW is
+the SRAM macros, their Liberty power of 40.30 mW plus the 2 mW per active
+macro that the requirements set, and the standard cells take 43.47 mW
+against the 43.98 mW above. The two figures differ by sign-off's own
+extraction. Before the window was set, sign-off averaged the whole 22.3 us
+run, with the table and tap-set loading and the drain in which most of the
+logic is stopped, and gave 58.67 mW (S22), of which about 20 mW were
+standard cells.
+
 6 Static IR drop
 ================
 
 The static drops of the macro and of the chip grid above it add, so the
-specification's 3% per rail is shared between them. Sign-off run S22
+specification's 3% per rail is shared between them. Sign-off run S23
 computes the macro's own drop at 0.7 V with ideal supplies at its M9 pins,
-at the average power of its testbench run (58.7 mW, of which 38.9 mW in the
-SRAM macros with 2 mW added per macro). The worst drop of both rails is at
-elastic buffer B. The full-load power of section 5 with the same 2 mW per
-macro is 100.0 mW, and the drop at full load is estimated by scaling with
-that power. This estimate has not been run. The drops and what remains of
-3% for the chip grid are listed below.
+at the full-load power of section 5 (99.8 mW, of which 56.3 mW in the SRAM
+macros with 2 mW added per macro). The worst drop of both rails is at
+elastic buffer B. The drops and what remains of 3% for the chip grid are
+listed below.
 
-.. table:: Static IR drop of each rail
+.. table:: Static IR drop of each rail at full load, run S23 on R30
 
-   ======  ==================  ===================  ===========================
-   Rail    Sign-off run S22    Full load, estimate  Remaining for the chip grid
-                               (not run)            at full load
-   ======  ==================  ===================  ===========================
-   VDD     0.93% (6.5 mV)      1.6% (11.1 mV)       1.4% (9.9 mV)
-   VSS     0.86% (6.0 mV)      1.5% (10.3 mV)       1.5% (10.7 mV)
-   ======  ==================  ===================  ===========================
+   ======  ==================  ===========================
+   Rail    Macro's own drop    Remaining for the chip grid
+   ======  ==================  ===========================
+   VDD     1.68% (11.8 mV)     1.32% (9.2 mV)
+   VSS     1.56% (10.9 mV)     1.44% (10.1 mV)
+   ======  ==================  ===========================
 
 7 Resets
 ========
