@@ -1633,8 +1633,9 @@ M5 runs at half the kit's pitch because the cells draw about 6 W/mm2 at
 1.45 GHz. M6 keeps the kit's 5.4 um pitch, because at 2.7 um its straps took a
 third of the horizontal tracks where the tap-set words cross the control
 region (R20 to R22). The cut pitches keep the V6 and V8 arrays within the
-kit's spacing rules. Static IR drop is limited to 3% per rail, and sign-off
-run S22 reads 0.93% on VDD and 0.86% on VSS.
+kit's spacing rules. Static IR drop is limited to 3% per rail. At the
+full-load power of the workload run, sign-off run S23 reads 1.68% on VDD
+and 1.56% on VSS on the layout of R30.
 
 8.6 Scan
 --------
