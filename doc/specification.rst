@@ -16,11 +16,11 @@ aligns the two symbol streams, and combines them in an adaptive 2-D
 equalizer that gives two 8-bit samples per cycle to the soft detector.
 
 The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz, with
-eight SRAM macros. At TAPS_PER_READER = 16 it synthesizes to 45,570
-standard cells and holds 54,127 once placed and routed (run R30, as counted
-by sign-off run S22). The requirements estimated about 80,000 placed cells,
-but the design at the top of the tap range synthesizes to fewer, and it is
-not padded. The analog front end abuts it at the south-west, so the outline
+eight SRAM macros. Its planned size is the measured one, 45,570
+synthesized and 54,127 placed cells at TAPS_PER_READER = 16 (run R30, as
+counted by sign-off run S22). The requirements estimated about 80,000
+placed cells, but the design at the top of the tap range synthesizes to
+fewer, and it is not padded. The analog front end abuts it at the south-west, so the outline
 is an L.
 
 The design is described at the register-transfer level wherever an output
