@@ -4,7 +4,12 @@
 
 include  = "signoff/maggiore_tr.limits.toml"
 design   = "design.json"
-patience = 3
+
+# The mutant analysis proves one survivor (an OR of two loads that always
+# come together) in about 11 s of the 15 s that a patience of 3 gives it, and
+# left it undecided in two runs on a loaded machine. A patience of 6 makes
+# that verdict steady.
+patience = 6
 
 [files]
 synth = "build/flow/synth/maggiore_tr.v"
