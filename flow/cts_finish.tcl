@@ -137,12 +137,8 @@ estimate_parasitics -placement
 # registers that are more than the bound late at the slow corner are taken,
 # by the leaf net that clocks them, onto a buffer of their own beside them.
 # The buffer is fed from the net above that leaf which brings them nearest the
-# mean, never across an odd number of inverters. A register behind a gate
-# whose whole subtree is late, such as the end of a scan chain far from the
-# root, can only come nearer from above the gate: the gates passed on the way
-# up are then copied beside the register, each on the same enable and test
-# enable as its original, so that the register still stops with its unit. A
-# group that no net brings nearer stays as it was.
+# mean, never across a gate or an odd number of inverters. A group that no
+# net brings nearer stays as it was.
 set bound     $::env(PORT_CLOCK_BOUND)
 set slow_mean [mean_clock_arrival clk_sample slow]
 
@@ -169,47 +165,6 @@ dict for {name clock_pin} $port_clocks {
   dict lappend groups [[$clock_pin getNet] getName] $name
 }
 
-proc is_clock_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
-
-# Copies of the gates passed, topmost first, fed from net and placed at the
-# location. Returns the net that the last copy drives and the copies with
-# their nets.
-proc copy_gates {gates net location prefix} {
-  set block [ord::get_db_block]
-  set made {}
-  set count 0
-  foreach gate [lreverse $gates] {
-    set copy   [odb::dbInst_create $block [$gate getMaster] ${prefix}_$count]
-    set output [odb::dbNet_create $block ${prefix}_net_$count]
-    $output setSigType CLOCK
-    $copy setLocation {*}$location
-    $copy setPlacementStatus PLACED
-    foreach term [$gate getITerms] {
-      set pin [[$term getMTerm] getName]
-      if {$pin eq "CLK"} {
-        [$copy findITerm CLK] connect $net
-      } elseif {[$term isOutputSignal]} {
-        [$copy findITerm $pin] connect $output
-      } elseif {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        [$copy findITerm $pin] connect [$term getNet]
-      }
-    }
-    lappend made $copy $output
-    set net $output
-    incr count
-  }
-  list $net $made
-}
-
-proc remove_copies {made} {
-  foreach {copy output} $made {
-    odb::dbInst_destroy $copy
-    odb::dbNet_destroy $output
-  }
-}
-
 proc group_arrival {names} {
   set total 0.0
   foreach name $names {
@@ -224,7 +179,6 @@ dict for {leaf names} $groups {
   set before   [group_arrival $names]
 
   set candidates {}
-  set gates {}
   set net $leaf_net
   set inverted 0
   while {1} {
@@ -232,20 +186,15 @@ dict for {leaf names} $groups {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} { set driver [$term getInst] }
     }
-    if {$driver eq ""} break
+    if {$driver eq "" || ![is_tree_cell $driver]} break
+    if {[string match *INV* [[$driver getMaster] getName]]} { incr inverted }
     set input ""
-    if {[is_clock_gate $driver]} {
-      lappend gates $driver
-      set input [[$driver findITerm CLK] getNet]
-    } elseif {[is_tree_cell $driver]} {
-      if {[string match *INV* [[$driver getMaster] getName]]} { incr inverted }
-      foreach term [$driver getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
-      }
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
     }
-    if {$input eq "" || $input eq "NULL"} break
+    if {$input eq ""} break
     set net $input
-    if {$inverted % 2 == 0} { lappend candidates [list $net $gates] }
+    if {$inverted % 2 == 0} { lappend candidates $net }
   }
   if {![llength $candidates]} continue
 
@@ -269,18 +218,14 @@ dict for {leaf names} $groups {
   }
   set buffer_input [$buffer findITerm A]
 
-  set location [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
   set best [list [expr {abs($before - $slow_mean)}] ""]
-  foreach candidate $candidates {
-    lassign $candidate net passed
-    set copies [copy_gates $passed $net $location port_clock_gate_${index}]
-    $buffer_input connect [lindex $copies 0]
+  foreach net $candidates {
+    $buffer_input connect $net
     estimate_parasitics -placement
     set trial [group_arrival $names]
     $buffer_input disconnect
-    remove_copies [lindex $copies 1]
     if {abs($trial - $slow_mean) < [lindex $best 0]} {
-      set best [list [expr {abs($trial - $slow_mean)}] $candidate $trial]
+      set best [list [expr {abs($trial - $slow_mean)}] $net $trial]
     }
   }
 
@@ -294,11 +239,9 @@ dict for {leaf names} $groups {
     odb::dbNet_destroy $output
     continue
   }
-  lassign [lindex $best 1] net passed
-  set copies [copy_gates $passed $net $location port_clock_gate_${index}]
-  $buffer_input connect [lindex $copies 0]
-  puts [format "Clock plan: %d port registers on %s from %.1f to %.1f ps at slow, %d gates copied" \
-    [llength $names] $leaf $before [lindex $best 2] [llength $passed]]
+  $buffer_input connect [lindex $best 1]
+  puts [format "Clock plan: %d port registers on %s from %.1f to %.1f ps at slow" \
+    [llength $names] $leaf $before [lindex $best 2]]
   incr index
 }
 puts [format "Clock plan: %d port registers, %d groups given a buffer, mean %.1f ps at slow" \
