@@ -168,7 +168,55 @@ Goals and record failed as expected in a partial run: the die area is
 measured only by a whole run, and the record then held the power of S21.
 The record was renewed from ``--only bench,power,ir --record`` on R30.
 
-3 What to change next
+3 Run R35 and sign-off S24
+==========================
+
+R35 is ``make signoff`` in a fresh clone of commit ``66032d7``, with the
+clock-tree step copying the gates above late port registers (R31) and the
+port-skew stage of R34. The sign-off configuration's patience of 6 (commit
+``61380e7``) was pulled into the clone while its own checks ran, before
+sign-off started. No input of the layout changed with it. The own checks
+all passed on R35 (SLVT 25.6% of 54,487 cells, 97.7% of flops gated, idle
+2.8%, reader A 50.0% and reader B 48.3% of 44.27 mW, loop latency 7 cycles,
+no unknown output after reset, 16 chains of 6,206 flops). The verdict was::
+
+   SIGNOFF FAIL maggiore_tr (not signed off): 28 passed; failed: mutants,
+   gatesim; not applicable: frozen, antenna, rebuilt, levels
+
+.. table:: Figures of S24
+
+   =====================================  ======================
+   Figure                                 S24
+   =====================================  ======================
+   Setup, func SS                         +10.8 ps
+   Hold, func FF                          +5.7 ps
+   Port skew, SS                          32.6 ps, passed
+   Clock skew                             187.1 ps
+   Power at full load                     100.04 mW
+   Static IR drop at full load            1.68%
+   Mutants, all                           25 of 30, failed
+   Faults                                 6 of 6 caught
+   =====================================  ======================
+
+**Mutants.** The survivor that the partial runs set aside (an OR of two
+loads that always come together) stayed undecided in this whole run too,
+even at the larger patience. The bar of 26 is then missed by one.
+
+**Gate-level simulation.** The slip run failed from two of the three random
+starts, in both netlists, on its check that the fractional filter's output
+reaches full scale with an inverted weak reader B. The random start reseeds
+the bench's noise, and with that noise the output stops short of full
+scale. The check needs a read that reaches it for any noise.
+
+**Equivalence.** The project's equivalence proof of R35's routed netlist
+(CI's step) ended undecided after its 900 s budget: it found no partner in
+the RTL for the five copied gates. Sign-off's own equivalence check passed.
+The gate copies were therefore taken back from the clock-tree step, so
+this commit has R30's port-skew miss again, with the port-skew stage of
+R34. Pairing the copies for the proof, or keeping the scan-chain ends off
+late gate subtrees at the stitch, is the next step.
+
+4 What to change next
 =====================
 
 The clock tree is the main source of lost margin. The unit gates are set

@@ -51,12 +51,13 @@ stage does not give. Area is standard-cell area from the stage's database.
    R30   final         clean rebuild, rounded loop steps     +11.6      0          +4.8      3 tr      0      62.5      S22, R30-R34
    R31   final         clock tree copies gates for ports     +8.0       0          +4.4      3 tr      0      62.5      R30-R34
    R34   final         port-skew stage moves groups, twice   +10.8      0          +5.7      3 tr      0      62.5      R30-R34
+   R35   final         clean rebuild with R31 and R34        +10.8      0          +5.7      3 tr      0      62.5      S24
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15, R19, R20, R28 to R30 and R34 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R15, R19, R20, R28 to R30, R34 and R35 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. Slack of R21 to R27 is the last row of the repair at global
 route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
@@ -82,5 +83,8 @@ listed below with the layout each judged.
    S21   R20     SIGNOFF PASS, 29 checks passed and 5 not applicable
    S22   R30     27 checks passed; port skew at SS 108.1 ps, mutants 25 of
                  30 and three faults that could not start failed
+                 (``make signoff`` in a fresh clone, record clean_signoff)
+   S24   R35     28 checks passed; mutants 25 of 30 and the slip run in
+                 gate-level simulation from two random starts failed
                  (``make signoff`` in a fresh clone, record clean_signoff)
    ====  ======  ===========================================================
