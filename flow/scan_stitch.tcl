@@ -117,6 +117,97 @@ proc drive_port {name net} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Chain ends on port registers
+# ------------------------------------------------------------------------------
+
+# The last flop of a chain drives scan_out, so it becomes a register on a port
+# path, held to the port-skew bound of the mean clock arrival. A flop deep in
+# a gated lane arrives well after the mean (chain 0 ended behind the unit and
+# group gates of reader B, 108 ps late), and no later stage can bring one
+# register forward past two gates. Each chain therefore ends on a register
+# that is on a mission port path already: the clock tree's port groups and
+# the port-skew stage keep those near the mean. A chain that holds none takes
+# the nearest one from another chain, which is not that chain's end.
+set ::mission_port_registers [dict create]
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name in {clk_sample clk_reg rst_sample_n rst_reg_n scan_en test_mode}} continue
+  if {[string match scan_* $name]} continue
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    set inst [$block findInst [get_name [get_property $end instance]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match *first_stage* [$inst getName]]} continue
+    dict set ::mission_port_registers [$inst getName] 1
+  }
+}
+puts "Mission port registers: [dict size $::mission_port_registers]"
+
+proc is_port_register {inst} {
+  dict exists $::mission_port_registers [$inst getName]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# First the chains that hold a port register end on their last one.
+set ends {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  set end ""
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[is_port_register [lindex $flops $index]]} {
+      set end [lindex $flops $index]
+      break
+    }
+  }
+  lappend ends $end
+}
+
+# Then each chain without one takes the nearest free port register of the
+# same clock from another chain.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  if {[lindex $ends $chain] ne ""} continue
+  set flops [lindex $chains $chain]
+  set last  [lindex $flops end]
+  set best  ""
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    if {$other == $chain || ($chain < $sample_chains) != ($other < $sample_chains)} continue
+    foreach flop [lindex $chains $other] {
+      if {![is_port_register $flop] || $flop in $ends} continue
+      set gap [distance $flop $last]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $other $flop]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "Scan chain $chain holds no port register and none is free to end it"
+    continue
+  }
+  lassign $best gap other flop
+  set donor [lindex $chains $other]
+  lset chains $other [lsearch -all -inline -not -exact $donor $flop]
+  lset chains $chain [concat $flops [list $flop]]
+  lset ends $chain $flop
+}
+
+# The chosen end moves to the end of its chain.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set end [lindex $ends $chain]
+  if {$end eq ""} continue
+  set flops [lsearch -all -inline -not -exact [lindex $chains $chain] $end]
+  lset chains $chain [concat $flops [list $end]]
+}
+
 set index 0
 foreach flops $chains {
   set flops [move_end $flops]
@@ -128,6 +219,6 @@ foreach flops $chains {
     set previous [output_net $flop]
   }
   drive_port "scan_out\[$index\]" $previous
-  puts "Scan chain $index: [llength $flops] flops"
+  puts "Scan chain $index: [llength $flops] flops, ending on [[lindex $flops end] getName]"
   incr index
 }
