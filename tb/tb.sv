@@ -326,6 +326,7 @@ module tb;
   bit port_checking   = 1;
   bit ack_before      = 0;
   int reg_reset_edges = 0;
+  bit reg_power_up    = 1;
 
   // The master drives on the falling edge and everything is sampled 1 ns after the rising edge, so that no
   // gated clock inside the design races the bench.
@@ -342,9 +343,13 @@ module tb;
         fail("reg_error unknown with reg_ack");
     end
     // The port's reset is registered once after its synchronizer, so reg_ack is judged from the second edge of
-    // a reset on. Before that it may still be a transfer's answer, or unknown after power-up.
+    // a reset on. Before that it may still be a transfer's answer, or unknown after power-up. The power-up
+    // reset is low from time zero, so the simulator sees no falling edge and the synchronizer clears at the
+    // first clock edge instead of at once: that reset is judged from its third edge.
     reg_reset_edges = rst_reg_n ? 0 : reg_reset_edges + 1;
-    if (reg_reset_edges >= 2 && reg_ack === 1'b1)
+    if (rst_reg_n === 1'b1)
+      reg_power_up = 0;
+    if (reg_reset_edges >= (reg_power_up ? 3 : 2) && reg_ack === 1'b1)
       fail("reg_ack high during a register-domain reset");
     ack_before = (reg_ack === 1'b1);
   end
@@ -593,10 +598,13 @@ module tb;
   // Start-up common to every run
   // --------------------------------------------------------------------------
 
+  // Both resets are held low for at least four cycles of each clock, as the specification asks (Resets).
   task automatic start_up();
     rst_sample_n = 1'b0;
     rst_reg_n    = 1'b0;
     sample_cycles(8);
+    repeat (4)
+      @(posedge clk_reg);
     rst_sample_n = 1'b1;
     rst_reg_n    = 1'b1;
     sample_cycles(6);
@@ -1225,35 +1233,51 @@ module tb;
 
   // Reader B at a fifth of A's level drives the fractional taps to their limit at the smallest step, and a step
   // up in B's level then takes the filter's output to full scale before the taps come back. An inverted reader B
-  // gives the negative limit.
+  // gives the negative limit. Its taps start at +0.5 and must cross zero, and with some noise they slip off the
+  // edge of the filter on the way and stay small for the whole read. The read is therefore repeated from the
+  // set as first written, up to six times, until one read reaches both the limit and full scale; each read is
+  // checked as it ends.
   task automatic weak_read(real gain, int set);
     int saturated_taps;
+    int reads;
     configure(0, 3, 20972, 20972, 4);
-    clear_status();
-    fd_saturated_tap = 0;
-    fd_full_outputs  = 0;
-    pending_drains   = 0;
-    source.gain_b = gain;
-    drive_gate(1, 0, set);
-    fd_watch = 1;
-    sample_cycles(2500);
-    saturated_taps = fd_saturated_tap;
-    source.gain_b = 11.0 * gain;
-    sample_cycles(600);
-    fd_watch = 0;
-    drive_gate(0, 0, set);
-    wait_idle();
-    source.gain_b = 7.2;
-    $display("reader B at gain %0.1f: %0d tap cycles at the limit, %0d outputs at full scale, %0d drains with a slip pending, model STATUS %b",
-             gain, saturated_taps, fd_full_outputs, pending_drains, model.status);
-    expect_status($sformatf("reader B at gain %0.1f", gain));
-    check_tapset(0, set, "weak reader B");
-    check_tapset(1, set, "weak reader B");
+    saturated_taps  = 0;
+    fd_full_outputs = 0;
+    reads           = 0;
+    while (reads < 6 && (saturated_taps == 0 || fd_full_outputs == 0)) begin
+      // a read that missed stores taps adapted to it, so the next one starts from the set as first written
+      if (reads > 0) begin
+        write_tapset(0, set, tap_word(0, set));
+        write_tapset(1, set, tap_word(1, set));
+      end
+      clear_status();
+      fd_saturated_tap = 0;
+      fd_full_outputs  = 0;
+      pending_drains   = 0;
+      source.gain_b = gain;
+      drive_gate(1, 0, set);
+      fd_watch = 1;
+      sample_cycles(2500);
+      saturated_taps = fd_saturated_tap;
+      source.gain_b = 11.0 * gain;
+      sample_cycles(600);
+      fd_watch = 0;
+      drive_gate(0, 0, set);
+      wait_idle();
+      source.gain_b = 7.2;
+      reads++;
+      $display("reader B at gain %0.1f, read %0d: %0d tap cycles at the limit, %0d outputs at full scale, %0d drains with a slip pending, model STATUS %b",
+               gain, reads, saturated_taps, fd_full_outputs, pending_drains, model.status);
+      expect_status($sformatf("reader B at gain %0.1f", gain));
+      check_tapset(0, set, "weak reader B");
+      check_tapset(1, set, "weak reader B");
+    end
     if (saturated_taps == 0)
-      fail($sformatf("no fractional tap of the model reached its limit with reader B at gain %0.1f", gain));
+      fail($sformatf("no fractional tap of the model reached its limit with reader B at gain %0.1f in %0d reads",
+                     gain, reads));
     if (fd_full_outputs == 0)
-      fail($sformatf("no fractional filter output of the model reached full scale with reader B at gain %0.1f",
-                     11.0 * gain));
+      fail($sformatf("no fractional filter output of the model reached full scale with reader B at gain %0.1f in %0d reads",
+                     11.0 * gain, reads));
   endtask
 
   task automatic slow_read(int reader, int set, int fd_mu, int cycles);
