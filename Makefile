@@ -351,14 +351,17 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # plants its faults in a copy of the files that they build. Then sign-off and
 # the hand-off views, whose power reports come from the power check. Each
 # runs to the end, and any one failing fails the target. Sign-off runs at a
-# fixed number of jobs, so that a run repeats exactly.
-SIGNOFF_JOBS = 8
+# fixed number of jobs, so that a run repeats exactly. SIGNOFF_FLAGS takes
+# --release and --record for the run that releases the block and records its
+# figures.
+SIGNOFF_JOBS  = 8
+SIGNOFF_FLAGS =
 
 signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) -k -j 4 own-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

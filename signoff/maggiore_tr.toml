@@ -5,10 +5,10 @@
 include  = "signoff/maggiore_tr.limits.toml"
 design   = "design.json"
 
-# The mutant analysis proves one survivor (an OR of two loads that always
-# come together) in about 11 s of the 15 s that a patience of 3 gives it, and
-# left it undecided in two runs on a loaded machine. A patience of 6 makes
-# that verdict steady.
+# Patience multiplies the tools' time-outs. It was raised from 3 to 6 for the
+# mutant analysis, whose limit turned out not to follow it: that analysis ran
+# with 15 s of CPU time at both values (logs of S22 at 3, CI pre-test at 6).
+# It is kept at 6, which only lengthens time-outs.
 patience = 6
 
 [files]
