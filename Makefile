@@ -353,8 +353,10 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # runs to the end, and any one failing fails the target. Sign-off runs at a
 # fixed number of jobs, so that a run repeats exactly. SIGNOFF_FLAGS takes
 # --release and --record for the run that releases the block and records its
-# figures.
-SIGNOFF_JOBS  = 8
+# figures. Six jobs leave the mutant analysis, which has a fixed CPU limit,
+# less contention than eight, under which it left a survivor undecided in
+# S22 and S24.
+SIGNOFF_JOBS  = 6
 SIGNOFF_FLAGS =
 
 signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
