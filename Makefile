@@ -352,8 +352,8 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # the hand-off views, whose power reports come from the power check. Each
 # runs to the end, and any one failing fails the target. Sign-off runs at a
 # fixed number of jobs, so that a run repeats exactly. SIGNOFF_FLAGS takes
-# --release and --record for the run that releases the block and records its
-# figures. Six jobs leave the mutant analysis, which has a fixed CPU limit,
+# --record or --release. The two go in runs of their own, since a release
+# compares its figures with the record. Six jobs leave the mutant analysis, which has a fixed CPU limit,
 # less contention than eight, under which it left a survivor undecided in
 # S22 and S24.
 SIGNOFF_JOBS  = 6
