@@ -15,9 +15,10 @@ south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R30 and its sign-off run S22. S22 gave
-SIGNOFF FAIL on port skew, on the mutant score and on the fault runs of the
-project's own checks, so this layout is not signed off.
+these notes is from layout run R37 and its sign-off run S26 unless it
+names another run. S26 passed every check but the mutant score of the
+benches (section 9 of the specification), and the project's own checks all
+passed on R37.
 
 2 Views
 =======
@@ -102,22 +103,23 @@ The hand-off SDCs give each budget relative to the clock edge at the port,
 with the mean arrival of that corner added to an input delay and taken off
 an output delay. The mean arrivals are listed below.
 
-.. table:: Mean clock arrival at the registers, run R30 (ps)
+.. table:: Mean clock arrival at the registers, run R37 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      260.555     157.625
-   func        FF      146.092     94.173
-   scan_shift  SS      232.314     157.536
-   scan_shift  FF      132.449     92.631
+   func        SS      247.161     176.491
+   func        FF      138.440     103.106
+   scan_shift  SS      237.176     177.786
+   scan_shift  FF      133.566     103.113
    ==========  ======  ==========  ==========
 
-In R30 four clk_sample port registers, the first or last flops of scan
-chains 0, 1 and 3 (three in reader B's timing recovery and one in the
-aligner), are clocked up to 108 ps after the mean at SS, beyond the 34.5 ps
-that the budgets allow, and S22 fails port skew on them. Their scan port
-paths still meet their budgets in S22.
+Every port register is clocked within 5% of its clock's period of the mean
+(34.48 ps for clk_sample), as the budgets assume, and each scan chain ends
+on a register that is on a mission port path already (section 8). Sign-off
+reads a port skew of 27.1 ps at SS, 20.0 ps at TT and 16.8 ps at FF for
+clk_sample, with none of its 64 port registers over, and at most 2.6 ps for
+clk_reg (S26).
 
 The two clocks are asynchronous to each other, and every path between them
 passes a synchronizer in the macro. ``scan_en`` and ``test_mode`` are held
@@ -134,43 +136,39 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R30 (mW)
+.. table:: Power of the workloads at TT, run R37 (mW)
 
    ==========================  ===========  ==========  =============  =======  ==============  ===========
    Workload                    Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
    ==========================  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     8,280        14.64       23.51          5.83     43.98           40.06
-   Idle, read gate low         11,997       0.36        0.38           0.44     1.18            8.89
-   Reader A alone, B isolated  3,105        7.03        11.76          3.23     22.02           24.45
-   Reader B alone, A isolated  3,105        7.54        10.47          3.17     21.18           24.45
+   Full load, both readers     8,280        14.74       23.15          6.02     43.90           40.06
+   Idle, read gate low         11,997       0.36        0.36           0.40     1.12            8.89
+   Reader A alone, B isolated  3,105        7.11        11.30          3.19     21.60           24.45
+   Reader B alone, A isolated  3,105        7.57        10.50          3.37     21.44           24.45
    ==========================  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.7% of full load, and one reader 50.1% (A) or
-48.2% (B), against the limits of 15% and 60%. The SRAM figures are those of
+Idle standard-cell power is 2.5% of full load, and one reader 49.2% (A) or
+48.8% (B), against the limits of 15% and 60%. The SRAM figures are those of
 their typical Liberty views and are estimates.
 
-Sign-off's power check takes the same full-load window of the workload run
-(13,426 to 21,706 ns) and gives 99.77 mW in run S23. Of that, 56.30 mW is
-the SRAM macros, their Liberty power of 40.30 mW plus the 2 mW per active
-macro that the requirements set, and the standard cells take 43.47 mW
-against the 43.98 mW above. The two figures differ by sign-off's own
-extraction. Before the window was set, sign-off averaged the whole 22.3 us
-run, with the table and tap-set loading and the drain in which most of the
-logic is stopped, and gave 58.67 mW (S22), of which about 20 mW were
-standard cells.
+Sign-off's own power check (S26) takes the full-load window of the workload
+run and gives 99.85 mW. Of that, 56.31 mW is the SRAM macros, their Liberty
+power plus the 2 mW per active macro that the requirements set, and 43.54
+mW the standard cells, against 43.90 mW in the project's own figure. The
+two figures differ by sign-off's own extraction.
 
 6 Static IR drop
 ================
 
 The static drops of the macro and of the chip grid above it add, so the
-specification's 3% per rail is shared between them. Sign-off run S23
-computes the macro's own drop at 0.7 V with ideal supplies at its M9 pins,
-at the full-load power of section 5 (99.8 mW, of which 56.3 mW in the SRAM
-macros with 2 mW added per macro). The worst drop of both rails is at
-elastic buffer B. The drops and what remains of 3% for the chip grid are
-listed below.
+specification's 3% per rail is shared between them. Sign-off run S26
+computed the macro's own drop at 0.7 V with ideal supplies at its M9 pins,
+at that run's full-load power (99.85 mW, of which 56.31 mW in the SRAM
+macros with 2 mW added per macro). The worst drop of
+VDD is at elastic buffer B's SRAM and that of VSS at buffer A's. The drops and what remains of 3% for
+the chip grid are listed below.
 
-.. table:: Static IR drop of each rail at full load, run S23 on R30
+.. table:: Static IR drop of each rail at full load, run S26 on R37
 
    ======  ==================  ===========================
    Rail    Macro's own drop    Remaining for the chip grid
@@ -220,20 +218,25 @@ falls, at least 16 cycles.
 The macro is fully scanned, with 16 chains stitched by location. Chains 0
 to 14 hold the clk_sample flops and chain 15 the clk_reg flops, so no chain
 crosses a clock domain. The four flops of the two reset synchronizers are
-not scanned. Every scan flop has an inverted output, so a chain inverts at
+not scanned. Each chain ends on a register that is on a mission port path
+already, so scan_out[n] is driven from a register that is clocked near the
+mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
-listed below.
+listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R30
+.. table:: Scan chains, run R37
 
-   ===============  ==========  =====  ================  ===============  ===============
-   Chains           Clock       Flops  End to end        Input            Output
-   ===============  ==========  =====  ================  ===============  ===============
-   0 to 14 but the  clk_sample  405    inverting         scan_in[n]       scan_out[n]
-   four below
-   3, 7, 11, 14     clk_sample  406    non-inverting     scan_in[n]       scan_out[n]
-   15               clk_reg     127    inverting         scan_in[15]      scan_out[15]
-   ===============  ==========  =====  ================  ===============  ===============
+   ==========================  ==========  =====  =============
+   Chains                      Clock       Flops  End to end
+   ==========================  ==========  =====  =============
+   0, 4, 6, 7, 9, 10, 12, 13   clk_sample  406    non-inverting
+   1                           clk_sample  404    non-inverting
+   2                           clk_sample  405    inverting
+   3, 11, 14                   clk_sample  407    inverting
+   5                           clk_sample  400    non-inverting
+   8                           clk_sample  401    inverting
+   15                          clk_reg     127    inverting
+   ==========================  ==========  =====  =============
 
 In the scan_shift mode both clocks shift at 100 MHz with ``scan_en`` and
 ``test_mode`` held at 1. ``scan_en`` selects the scan input of every scan

@@ -17,11 +17,11 @@ equalizer that gives two 8-bit samples per cycle to the soft detector.
 
 The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz, with
 eight SRAM macros. Its planned size is the measured one, 45,570
-synthesized and 54,127 placed cells at TAPS_PER_READER = 16 (run R30, as
-counted by sign-off run S22). The requirements estimated about 80,000
-placed cells, but the design at the top of the tap range synthesizes to
-fewer, and it is not padded. The analog front end abuts it at the south-west, so the outline
-is an L.
+synthesized and 52,552 placed cells at TAPS_PER_READER = 16 (run R37, the
+placed cells as counted by the project's Vt-mix check on the final layout).
+The requirements estimated about 80,000 placed cells, but the design at the
+top of the tap range synthesizes to fewer, and it is not padded. The analog
+front end abuts it at the south-west, so the outline is an L.
 
 The design is described at the register-transfer level wherever an output
 depends on it, because the reference model follows the RTL cycle for cycle
@@ -1254,21 +1254,21 @@ The read gate is first captured high in cycle *e* (section 4.5) and stays
 high for at least 12,000 cycles. Every sample z on ``det_data`` with its
 ``det_valid`` bit high in cycles e+4,000 to e+11,999 is measured, with d(z)
 the decision of section 4.4 for L = 72. The bounds are listed below with
-the figures of the testbench's ``steps`` run in sign-off run S22, which
+the figures of the testbench's ``steps`` run in sign-off run S26, which
 reads set 1 at the smallest corner and set 6 at the largest.
 
 .. table:: Error bound after settling
 
    =============================================  ==============  ============  ============
-   Quantity                                       Bound           S22,          S22,
+   Quantity                                       Bound           S26,          S26,
                                                                   smallest      largest
    =============================================  ==============  ============  ============
-   mean of abs(z - d(z)) over the window          at most 6.0     4.14          2.38
+   mean of abs(z - d(z)) over the window          at most 6.0     4.15          2.38
                                                   LSB
-   share of samples with d(z) = +L or -L          0.40 to 0.60    0.501         0.496
-   largest equalizer tap magnitude, in any        at most 6,143   2,882         2,612
+   share of samples with d(z) = +L or -L          0.40 to 0.60    0.500         0.498
+   largest equalizer tap magnitude, in any        at most 6,143   2,917         2,620
    cycle of the read and in the stored set
-   largest fractional-delay tap magnitude, in     at most 24,575  22,112        20,089
+   largest fractional-delay tap magnitude, in     at most 24,575  22,160        20,052
    any cycle of the read
    STATUS TR_A_OVERFLOW and TR_B_OVERFLOW         never set       never set     never set
    =============================================  ==============  ============  ============
@@ -1396,7 +1396,8 @@ The design is fully scanned. Every flop except the four flops of the two
 reset synchronizers is swapped to an SDFH scan flop after the floorplan and
 stitched by location after the first global placement into 16 chains.
 Chains 0 to 14 hold clk_sample flops and chain 15 holds the clk_reg flops,
-so no chain crosses a domain. No chain ends on the first stage of a
+so no chain crosses a domain. Every chain ends on a register that is on a
+mission port path already (section 8.6), never on the first stage of a
 synchronizer. SDFH has only an inverted output, so a chain inverts at every
 stage it passes.
 
@@ -1451,10 +1452,11 @@ The outline was derived at RTL freeze from the synthesized netlist of run
 R16 at TAPS_PER_READER = 16, whose standard cells with scan flops took
 6,848 um2, and it has been fixed since. Sign-off holds the die area to at
 most 23,852 um2, the 154.44 um box. The table below repeats the derivation
-for the netlist of run R30, which fills the fixed outline to 62.4%, within
-the 1.5 points that the floorplan rules allow.
+for the netlist of run R37. With the tie cells and the timing repair of the
+floorplan stage, it fills the fixed outline to 62.5%, within the 1.5 points
+that the floorplan rules allow.
 
-.. table:: Outline derivation, run R30
+.. table:: Outline derivation, run R37
 
    ======================================  ================================
    Quantity                                Value
@@ -1468,7 +1470,8 @@ the 1.5 points that the floorplan rules allow.
    Bounding box, fixed                     154.44 x 154.44 um
    Notch                                   69.12 x 69.12 um (20.0%)
    L area as built                         19,074 um2
-   Utilization as built                    62.4%
+   Standard cells in the floorplan         6,887 um2
+   Utilization as built                    62.5%
    Core inset                              1.08 um
    ======================================  ================================
 
@@ -1478,7 +1481,7 @@ the 1.5 points that the floorplan rules allow.
 The data flow sets the regions below. Reader A's bus enters on the notch's
 top edge and reader B's on its right edge, and both streams meet at the inner
 corner, where the elastic buffers and the aligner sit. The contents are
-those of run R30 after placement.
+those of run R37 after placement.
 
 .. table:: Regions
 
@@ -1499,38 +1502,40 @@ those of run R30 after placement.
                                                    tap set B
    ==========  ==================================  ===================================
 
-The readers follow their ADC pins and tables, and in R30 each lies wholly in
-its own arm. The equalizer halves are not fenced. Their widest connections
-are the tap words to control and the partial sums to the output stage, not
-the 16-bit sample streams, and the placer puts them where these are short.
-In R30 reader A's half has 65% of its cells in the body and 35% in the west
-arm, and reader B's half 61% in the south arm and 39% in the body. Reader
-A's half is therefore split across the inner corner, as a half of P14 was,
-but its paths meet setup on the extracted layout of R30 (worst 5.9 ps at
-SS). The output stage lies at the inner end of the south arm, just below the
-inner corner, about 80 um from the detector pins. The placement density is
-0.60, because in P14 the placer split one half between the west arm and the
-body, across the inner corner, and its adder trees then ran over long wires.
+The readers follow their ADC pins and tables. In R37 u_tr_a lies wholly in
+the west arm, and u_tr_b in the south arm but for ten cells. The equalizer
+halves are not fenced. Their widest connections are the tap words to
+control and the partial sums to the output stage, not the 16-bit sample
+streams, and the placer puts them where these are short. In R37 reader A's
+half has 65% of its cells in the body and 34% in the west arm, and reader
+B's half 61% in the south arm and 39% in the body. Reader A's half is
+therefore split across the inner corner, as a half of P14 was, but its paths
+meet setup on the extracted layout of R37 (worst 11.1 ps at SS, from
+``make timing``). The output stage lies at the inner end of the south arm,
+just below the inner corner, about 80 um west of the detector pins. The
+placement density is 0.60, because in P14 the placer split one half between
+the west arm and the body, across the inner corner, and its adder trees then
+ran over long wires.
 The placer aims at 85% of the routing capacity, which keeps the cells around
 the tap-set write words from filling the tracks there (R28). No region may exceed
 70% after placement. The table below gives the cells and area of each unit
 by region after placement, macros included.
 
-.. table:: Cells and area by unit and region after placement, run R30 (cells / um2)
+.. table:: Cells and area by unit and region after placement, run R37 (cells / um2)
 
    ======================  ===============  ===============  ===============
    Unit                    West arm         South arm        Body
    ======================  ===============  ===============  ===============
-   u_tr_a                  4,531 / 1,405    0                0
-   u_tr_b                  2 / 1            4,538 / 1,401    10 / 3
-   u_aligner               143 / 25         5,547 / 940      624 / 562
-   u_equalizer.u_half_a    3,934 / 600      49 / 8           7,402 / 1,131
-   u_equalizer.u_half_b    0                7,069 / 1,038    4,478 / 709
-   u_equalizer, output     6 / 1            667 / 100        72 / 9
-   u_control               369 / 1,614      2 / 0            1,336 / 1,791
-   u_registers             1,023 / 181      60 / 8           1,357 / 258
-   top level               1,581 / 101      1,341 / 79       2,764 / 167
-   Utilization             66.6%            60.6%            63.6%
+   u_tr_a                  4,542 / 1,406    0                0
+   u_tr_b                  2 / 1            4,539 / 1,402    8 / 3
+   u_aligner               163 / 26         5,533 / 938      622 / 562
+   u_equalizer.u_half_a    3,873 / 583      47 / 8           7,438 / 1,146
+   u_equalizer.u_half_b    0                7,062 / 1,042    4,444 / 704
+   u_equalizer, output     10 / 1           698 / 104        33 / 5
+   u_control               462 / 1,629      3 / 0            1,241 / 1,775
+   u_registers             1,147 / 202      57 / 8           1,230 / 237
+   top level               1,259 / 81       1,380 / 86       2,685 / 163
+   Utilization             66.6%            60.8%            63.1%
    ======================  ===============  ===============  ===============
 
 8.3 Macros
@@ -1566,7 +1571,7 @@ R22 overflowed there.
    B (u_tapset_b)  R0      106.6 to 118.8   126.1 to 138.3
    ==============  ======  ===============  ===============
 
-The write words still share 7.7 um of rows. The macros of run R30 are placed
+The write words still share 7.7 um of rows. The macros of run R37 are placed
 as listed below (lower left corner).
 
 .. table:: Macro placement
@@ -1634,8 +1639,8 @@ M5 runs at half the kit's pitch because the cells draw about 6 W/mm2 at
 third of the horizontal tracks where the tap-set words cross the control
 region (R20 to R22). The cut pitches keep the V6 and V8 arrays within the
 kit's spacing rules. Static IR drop is limited to 3% per rail. At the
-full-load power of the workload run, sign-off run S23 reads 1.68% on VDD
-and 1.56% on VSS on the layout of R30.
+full-load power of the workload run, sign-off run S26 reads 1.68% on VDD
+and 1.56% on VSS on the layout of R37.
 
 8.6 Scan
 --------
@@ -1644,24 +1649,46 @@ Every plain flop is replaced by the SDFH scan flop of the same drive and
 threshold after the floorplan, with SE on scan_en. The four asynchronous
 flops of the two reset synchronizers have no scan twin and stay out of scan.
 After a first global placement the flops are ordered by location, in bands of
-5.4 um swept east and west in turn, and stitched from QN to SI into the
-chains below. A chain whose last flop would be the first stage of a
-synchronizer ends on the flop before it instead, and scan_out is taken from
-the last flop's QN, so a chain inverts at every stage, and from end to end
-when its length is odd. The chains of run R30 are listed below.
+5.4 um swept east and west in turn, and cut into the chains below. Each
+chain then ends on a register that is on a mission port path already, in
+the fan-out of a mission input or the fan-in of a mission output. Clocks,
+resets, the scan ports and test_mode do not count, and the first stage of a
+synchronizer is never taken. The last such register in the chain's order is
+moved to its end, and a chain that holds none takes the nearest free one of
+the same clock from another chain. The last flop drives scan_out, so it is
+a port register and must be clocked near the mean arrival. The clock tree's
+port groups keep the mission port registers there, whereas no later step can
+move a flop's clock past a unit gate and a group gate (section 8.9). The
+flops are stitched from QN to SI, and scan_out is taken from the last flop's
+QN, so a chain inverts at every stage, and from end to end when its length
+is odd.
 
-.. table:: Scan chains, run R30
+In R37 the stitch found 165 mission port registers. The chains of R37 are
+listed below with the register that ends each. Chain *n* runs from
+scan_in[*n*] to scan_out[*n*].
 
-   ============  ==========  =====================  ==============
-   Chains        Clock       Flops                  Ports
-   ============  ==========  =====================  ==============
-   0 to 14       clk_sample  clk_sample flops, 405  scan_in[0..14]
-                             in each chain but      scan_out[0..14]
-                             3, 7, 11 and 14,
-                             which hold 406
-   15            clk_reg     every clk_reg flop     scan_in[15]
-                             (127)                  scan_out[15]
-   ============  ==========  =====================  ==============
+.. table:: Scan chains, run R37
+
+   ======  ==========  =====  =============  ====================================
+   Chain   Clock       Flops  End to end     Last flop
+   ======  ==========  =====  =============  ====================================
+   0       clk_sample  406    non-inverting  u_tr_b.adc_capture[1]
+   1       clk_sample  404    non-inverting  u_tr_b.adc_capture[6]
+   2       clk_sample  405    inverting      u_tr_b.adc_capture[9]
+   3       clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 14
+   4       clk_sample  406    non-inverting  u_equalizer.u_output.u_det, slice 13
+   5       clk_sample  400    non-inverting  u_equalizer.u_output.u_det, slice 2
+   6       clk_sample  406    non-inverting  u_tr_a.adc_capture[5]
+   7       clk_sample  406    non-inverting  u_control.read_gate
+   8       clk_sample  401    inverting      u_tr_a.adc_capture[9]
+   9       clk_sample  406    non-inverting  u_tr_a.adc_capture[4]
+   10      clk_sample  406    non-inverting  u_control.head_zone[5]
+   11      clk_sample  407    inverting      u_control.head_zone[0]
+   12      clk_sample  406    non-inverting  u_tr_a.adc_capture[10]
+   13      clk_sample  406    non-inverting  u_control.head_zone[1]
+   14      clk_sample  407    inverting      u_control.head_zone[4]
+   15      clk_reg     127    inverting      u_registers.u_port.reg_rdata[31]
+   ======  ==========  =====  =============  ====================================
 
 8.7 Floorplan rules
 -------------------
@@ -1738,52 +1765,56 @@ there to 5 ps. The routed repair reads the mode's constraints afresh on the
 routed tree, because the mean arrival written at global route had left
 input ports 15 to 20 ps short of hold once the tree was routed.
 
-The tree of run R30 is described below. Its roots are the two clock ports.
+The tree of run R37 is described below. Its roots are the two clock ports.
 The ten gates on the clk_sample root net do not stay in the rows beyond the
 keep-out. On the final layout each stands among the logic that it clocks,
-16 to 96 um (Manhattan) from the root pin, for example u_gate_tr_a at
-x 21.9, y 101.8 in the west arm and u_gate_tr_b at x 78.9, y 28.9 in the
-south arm, and only their enable gates remain near the inner corner. The
-arrivals after the tree, on placement parasitics, are listed below.
+19 to 87 um (Manhattan) from the root pin, for example u_gate_tr_a at
+x 21.9, y 108.5 in the west arm and u_gate_tr_b at x 80.2, y 25.1 in the
+south arm. Only their enable registers stay near the inner corner, 10 to
+24 um west of it. The arrivals after the tree, on placement parasitics, are
+listed below.
 
-.. table:: Clock arrival after the tree, run R30 (ps)
+.. table:: Clock arrival after the tree, run R37 (ps)
 
    ==================================  ===============  ===============
    Sinks                               SS               FF
    ==================================  ===============  ===============
-   clk_sample registers, mean          263.7            147.9
-   u_tr_a table 0 / table 1            188.7 / 189.4    103.2 / 104.0
-   u_tr_b table 0 / table 1            314.5 / 315.0    158.4 / 158.9
-   u_control tap set A                 169.7            92.6
-   u_control tap set B                 162.5            96.7
-   u_aligner elastic buffer A          273.3            142.7
-   u_aligner elastic buffer B          249.3            139.7
+   clk_sample registers, mean          251.1            141.1
+   u_tr_a table 0 / table 1            167.8 / 168.0    90.7 / 91.0
+   u_tr_b table 0 / table 1            223.1 / 223.6    117.2 / 117.8
+   u_control tap set A                 174.5            96.8
+   u_control tap set B                 159.4            92.1
+   u_aligner elastic buffer A          260.0            134.9
+   u_aligner elastic buffer B          235.0            123.9
    ==================================  ===============  ===============
 
-The SRAM clock pins were aimed at 94.8 ps at FF, 40 ps before the mean
-register arrival of 134.8 ps when they were connected, and the repair that
-follows moved that mean to 147.9 ps. Reader A's tables and both tap sets
-end 44 to 55 ps before the mean at FF. Reader B's tables were connected at
-127.0 and 137.1 ps, the nearest of the nets tried, and end 10.5 ps after
-the mean at FF and 51 ps after it at SS, so they miss the aim.
+The SRAM clock pins were aimed at 88.3 ps at FF, 40 ps before the mean
+register arrival of 128.3 ps when they were connected, and the repair that
+follows moved that mean to 141.1 ps. Reader A's tables and both tap sets
+end 44 to 50 ps before the mean at FF. Reader B's tables were connected at
+106.0 and 118.1 ps, the nearest of the nets tried, and end 23 to 24 ps
+before the mean at FF and 28 ps before it at SS, so they fall about 16 ps
+short of the aim.
 
-The extracted insertion delay of run R30 is listed below, over the clock
+The extracted insertion delay of run R37 is listed below, over the clock
 pins of the registers and SRAMs, from the timing report of the final
-database in the mission mode. The figures are setup arrivals, with the late
-derate. Sign-off run S22 reads a mean register arrival of 258.4 ps at SS
-and 145.2 ps at FF for clk_sample, a clock skew of 185.3 ps and a worst
-clock-pin slew of 44.2 ps at TT, against the limit of 60 ps.
+database in the mission mode (``make timing``). The figures are setup
+arrivals, with the late derate.
 
-.. table:: Insertion delay on the extracted layout, run R30 (ps)
+.. table:: Insertion delay on the extracted layout, run R37 (ps)
 
    ==========  ======  =====  =======  =======  =======  =======
    Clock       Corner  Pins   Minimum  Mean     Maximum  Spread
    ==========  ======  =====  =======  =======  =======  =======
-   clk_sample  SS      6,091  165.7    282.6    443.4    277.8
-   clk_sample  FF      6,091  94.9     157.5    229.3    134.5
-   clk_reg     SS      129    167.6    170.2    171.3    3.7
-   clk_reg     FF      129    97.8     101.1    102.4    4.6
+   clk_sample  SS      6,091  166.7    268.8    332.0    165.4
+   clk_sample  FF      6,091  94.1     149.7    175.3    81.2
+   clk_reg     SS      129    189.1    189.8    190.6    1.5
+   clk_reg     FF      129    108.2    110.4    111.6    3.4
    ==========  ======  =====  =======  =======  =======  =======
+
+Sign-off run S26 reads a mean register arrival of 244.7 ps at SS and 137.5 ps
+at FF for clk_sample, a clock skew of 100.3 ps and a worst clock-pin slew
+of 24.9 ps at TT, against the limit of 60 ps.
 
 8.9 Port registers after routing
 --------------------------------
@@ -1805,40 +1836,48 @@ and only its change in arrival and slack is added to the extracted figures.
 The candidate that brings the register nearest the mean is kept, provided
 that every path launched or captured by the register, or by another register
 under the same gate, keeps 5 ps of setup and hold slack, or what it had if
-that was less. A register that is moved earlier can also lose a hold buffer
-that drives its data pin alone, because the earlier clock returns that
-hold. Only the new buffers are legalized, and the touched clock and data
-nets are routed again.
+that was less. The worst slack of the whole design is held in the same way,
+and the other port registers under the same gate must stay within the bound,
+or no further off than they were. A leaf net that clocks port registers
+alone, as the clock tree's port groups do, is moved as a whole, by resizing
+its buffer or setting the buffer beside the driver of its input net, so that
+the buffer rather than the gate drives the long wire. A register that is
+moved earlier can also lose a hold buffer that drives its data pin alone,
+because the earlier clock returns that hold. The moves are made in two
+passes with an extraction between them, and the second pass takes the
+registers that the first left over the bound. Only the new buffers are
+legalized, and the touched clock and data nets are routed again.
 
 The table below gives the port registers and the worst slack on the
-extracted layout of run R30 before and after these moves, from the flow's
-own extraction with the mission-mode constraints.
+extracted layout of run R37 before and after these moves, from the stage's
+own report on the flow's extraction with the mission-mode constraints.
 
-.. table:: Port registers on the routed layout, run R30
+.. table:: Port registers on the routed layout, run R37
 
    ========================================  =================  =================
    Quantity                                  Before             After
    ========================================  =================  =================
-   Mean register arrival, SS / FF (ps)       260.4 / 146.0      260.5 / 146.1
-   Worst register, SS (ps from the mean)     +103.2             +106.8
-   Registers beyond 34.5 ps at SS            4                  4
-   Worst setup / hold slack (ps)             4.7 / 10.6         6.0 / 5.1
-   Registers moved                                              10
-   Buffers added                                                9
+   Mean register arrival, SS / FF (ps)       247.1 / 138.4      247.1 / 138.4
+   Worst register, SS (ps from the mean)     +39.1              \-27.3
+   Registers beyond 34.5 ps at SS            1                  0
+   Worst setup / hold slack (ps)             11.4 / 9.5         11.4 / 9.5
+   Registers moved                                              5
+   Buffers added                                                3
    Router violations                                            0
    ========================================  =================  =================
 
-Four clk_sample port registers stay beyond the bound in R30:
-u_tr_b.u_lane_0.coefficient[5][7] and [5][4], u_tr_b.history[44] and
-u_aligner.sample_a_3[12]. Each is the first or last flop of a scan chain
-(scan_in[0], scan_in[1], scan_in[3] and scan_out[0]), which makes it a port
-register. No move brought coefficient[5][7] or sample_a_3[12] nearer the
-mean, because none may cross a clock gate, and the moves of the other two
-left them 80 ps and 69 ps late. Reader B's timing recovery is clocked late
-in R30. The tree clocked its port registers at up to 394 ps at SS, against a
-mean of 257 ps, and its tables at 315 ps. Sign-off run S22 fails port skew
-on these registers (108.1 ps at SS with 4 of 79 over, 65.8 ps at TT and 41.9
-ps at FF).
+The stage counts 180 port registers on both clocks in R37. Before its moves
+one was beyond the bound, u_aligner.sample_a_3[12], the first flop of scan
+chain 3, at 39.1 ps late. Four more were beyond the stage's own bound of
+28 ps. The stage took sample_a_3[12] and u_tr_b.u_lane_0.coefficient[5][7],
+the first flop of chain 1, directly onto nets above their leaves, and gave
+three early registers a BUFx2 each (u_equalizer.u_output.det_valid[0] and
+one slice each of u_half_a.u_groups and u_half_b.u_window). The worst is
+then det_valid[1], 27.3 ps early. Every chain ends on a mission port
+register (section 8.6), so no chain end sits behind a gate that the stage
+cannot cross. Sign-off run S26 passes port skew on this layout, at 27.1 ps at
+SS against its bound of 34.48 ps with none of the 64 clk_sample port
+registers over, and at 20.0 ps at TT and 16.8 ps at FF.
 
 9 Sign-off
 ==========

@@ -67,9 +67,11 @@ worked through against the specification, and no bench run can catch it.
                                                                valid is cleared before it reaches det_valid
    13     rounding of the equalizer step at a shift of 11      the register port refuses equalizer steps
                                                                outside 3 to 7, so no written tap set holds 11
-   21     load_a stuck at 0 in the equalizer's load_any        every read loads both readers in the same
-                                                               cycle, so load_b gives the same load_any
-   24     acquire cleared rather than set by a sample reset    the loops and the equalizer use acquire only
+   21     load_a stuck at 0 in the equalizer's load_any        reader B's load follows reader A's in the next
+                                                               cycle of the same sequence, after a drain, so
+                                                               the hold-off and the fill count restart one
+                                                               cycle later with no pair in flight
+   24     acquire set rather than cleared by a sample reset    the loops and the equalizer use acquire only
                                                                from the first run cycle of a read, at least
                                                                five cycles after the reset ends
    =====  ===================================================  =================================================
@@ -79,8 +81,8 @@ The control-logic draw caught 18 of 20 (at least 14). Its two survivors, 98
 pending slip kept through the drain), also change only clock power or
 state that the next read clears. Mutants 13 and 21 lie in logic that the
 ports cannot reach: the rounding for step values that the port refuses, and
-an OR of two loads that always come together. Survivor 12 is a reset that a
-longer reset makes redundant. These are listed as open in the README.
+an OR of the two loads, which come one cycle apart after a drain. Survivor
+12 is a reset that a longer reset makes redundant. These are listed as open in the README.
 
 Sign-off's figures of S22 that passed are given below.
 
@@ -174,8 +176,10 @@ The record was renewed from ``--only bench,power,ir --record`` on R30.
 R35 is ``make signoff`` in a fresh clone of commit ``66032d7``, with the
 clock-tree step copying the gates above late port registers (R31) and the
 port-skew stage of R34. The sign-off configuration's patience of 6 (commit
-``61380e7``) was pulled into the clone while its own checks ran, before
-sign-off started. No input of the layout changed with it. The own checks
+``61380e7``) was pulled into the clone while its own checks ran. No input of
+the layout changed with it, and the mutant analysis' CPU limit does not
+follow the patience (15 s in this run, in S22 at a patience of 3 and in the
+CI pre-test at 6). The own checks
 all passed on R35 (SLVT 25.6% of 54,487 cells, 97.7% of flops gated, idle
 2.8%, reader A 50.0% and reader B 48.3% of 44.27 mW, loop latency 7 cycles,
 no unknown output after reset, 16 chains of 6,206 flops). The verdict was::
@@ -198,9 +202,11 @@ no unknown output after reset, 16 chains of 6,206 flops). The verdict was::
    Faults                                 6 of 6 caught
    =====================================  ======================
 
-**Mutants.** The survivor that the partial runs set aside (an OR of two
-loads that always come together) stayed undecided in this whole run too,
-even at the larger patience. The bar of 26 is then missed by one.
+**Mutants.** The survivor that the partial runs set aside (reader A's
+load taken out of the OR of the two loads, which come in consecutive
+cycles of one load sequence, after a drain) stayed undecided in this whole
+run too: its analysis was stopped at its 15 s CPU limit, where partial runs
+had proved it in 11 to 12.7 s. The bar of 26 is then missed by one.
 
 **Gate-level simulation.** The slip run failed from two of the three random
 starts, in both netlists, on its check that the fractional filter's output
@@ -216,16 +222,130 @@ this commit has R30's port-skew miss again, with the port-skew stage of
 R34. Pairing the copies for the proof, or keeping the scan-chain ends off
 late gate subtrees at the stitch, is the next step.
 
-4 What to change next
+4 Run R37 and sign-off S26
+==========================
+
+R37 is ``make signoff`` in a fresh clone of commit ``d00c435`` with an empty
+build folder and an empty home folder, at the pinned counts (four threads
+for the flow, six sign-off jobs), with the scan chains ending on mission
+port registers (``runs/port_skew_scan_ends.rst``) and the bench's repeated
+weak reads. The flow started at 07:06 and the GDS was written at 07:19. The
+floorplan check and the own checks all passed; their lines are::
+
+   PASS  vt_mix  SLVT 26.6% of 52552 cells (13967 SLVT, limit 32%) in 6_final.def
+   PASS  gating_share  97.7% of 6210 flops behind clock gates (6066 gated, limit 90%) in 6_final.v
+   PASS  power_ratios  idle 2.5% (limit 15%), reader A 49.2% and reader B 48.8% (limit 60%)
+         of 43.896 mW full load at TT, parasitics 6_final.spef
+   PASS  loop_latency  7 cycles from a symbol's phase to the first phase that includes its error
+   PASS  reset_known  0 unknown values of det_valid, reg_ack, reg_error, scan_out in 1386 samples
+         from reset to 200 register cycles after it, in RTL (and in maggiore_tr.v)
+   PASS  scan_shift  16 chains shift 6206 flops as stitched, with the inversion of their QN outputs
+
+The sign-off step of that target was given ``--release --record`` together,
+which the command refuses before it runs any check (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``).
+The hand-off views were built. Sign-off was then run on the same build as
+``signoff run signoff/maggiore_tr.toml -j 6 --record`` (S26, 07:38 to
+08:22), which gave::
+
+   SIGNOFF FAIL maggiore_tr (not signed off): 28 passed; failed: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, record
+
+Every check but the mutant score passed, port skew and the slip run in
+gate-level simulation included. The mutant score was 25 of 30 (at least
+26), with the same five survivors as S22 and S24. The analysis of survivor
+21 was stopped at its 15 s CPU limit at frame 8 of its search (8.9 s), where
+runs on a less loaded machine had proved it in 11 to 12.7 s.
+
+.. table:: Figures of S26
+
+   =====================================  ======================
+   Figure                                 S26
+   =====================================  ======================
+   Setup, func SS                         +17.3 ps
+   Hold, func FF / TT / SS                +9.5 / +15.9 / +25.9 ps
+   Port skew, clk_sample SS / TT / FF     27.1 / 20.0 / 16.8 ps (at most 34.5)
+   Port skew, clk_reg SS                  2.1 ps (at most 200)
+   Clock skew                             100.3 ps
+   Clock slew, TT                         24.9 ps (at most 60)
+   Static IR drop, VDD / VSS              1.68% / 1.56% (at most 3%)
+   Power at full load, TT                 99.85 mW, 56.31 of it macros
+   DRC, router violations, opens          0, 0, 0
+   Coverage, lines / branches             100% / 100%
+   Gate-level simulation                  24 of 24 runs, four starts each
+   Faults                                 6 of 6 caught
+   Synthesized cells                      45,570 (45,338 logic)
+   Die area                               23,852 um2
+   Mutants, all / control                 25 of 30, failed / 18 of 20
+   =====================================  ======================
+
+The five worst setup paths at SS in mission mode, from sign-off's setup
+report, all run from reader A's equalizer history into its group adders.
+
+.. table:: Worst setup paths, func SS, S26
+
+   =======  ===============================================  ===============================================
+   Slack    Start                                            End
+   =======  ===============================================  ===============================================
+   17.3 ps  u_equalizer.u_half_a.u_history ... slice[74]     u_equalizer.u_half_a.u_groups ... slice[103]
+   17.7 ps  u_equalizer.u_half_a.u_history ... slice[107]    u_equalizer.u_half_a.u_groups ... slice[311]
+   17.9 ps  u_equalizer.u_half_a.u_history ... slice[121]    u_equalizer.u_half_a.u_groups ... slice[333]
+   18.0 ps  u_equalizer.u_half_a.u_history ... slice[129]    u_equalizer.u_half_a.u_groups ... slice[162]
+   18.1 ps  u_equalizer.u_half_a.u_history ... slice[107]    u_equalizer.u_half_a.u_groups ... slice[312]
+   =======  ===============================================  ===============================================
+
+The five worst hold paths at FF are listed below.
+
+.. table:: Worst hold paths, func FF, S26
+
+   =======  ===============================================  ===============================================
+   Slack    Start                                            End
+   =======  ===============================================  ===============================================
+   9.5 ps   u_equalizer.u_output.u_received ... slice[5]     u_equalizer.u_output.det_valid[0]
+   9.6 ps   u_equalizer.u_half_a.u_history ... slice[178]    u_equalizer.u_half_a.u_history ... slice[192]
+   9.7 ps   u_equalizer.u_half_b.u_history ... slice[198]    u_equalizer.u_half_b.u_history ... slice[151]
+   9.8 ps   u_equalizer.u_half_b.u_history ... slice[175]    u_equalizer.u_half_b.u_history ... slice[125]
+   9.9 ps   u_equalizer.u_half_b.u_term ... slice[104]       u_equalizer.u_half_b.u_taps ... slice[174]
+   =======  ===============================================  ===============================================
+
+The clocks' mean register arrival is sign-off's. The insertion range comes
+from ``make timing`` on the same layout (``flow/report_timing.tcl``, the
+flow's own extraction).
+
+.. table:: Clock arrival of each clock, R37 (ps)
+
+   ==========  ======  ==================  =======================  ===========
+   Clock       Corner  Mean (sign-off)     Insertion min/mean/max   Spread
+   ==========  ======  ==================  =======================  ===========
+   clk_sample  SS      244.7               166.7 / 268.8 / 332.0    165.4
+   clk_sample  FF      137.5               94.1 / 149.7 / 175.3     81.2
+   clk_reg     SS      175.6               189.1 / 189.8 / 190.6    1.5
+   clk_reg     FF      102.8               108.2 / 110.4 / 111.6    3.4
+   ==========  ======  ==================  =======================  ===========
+
+The flow's own report puts one path at +1.3 ps at SS (the aligner
+filter's ``term_4[1][9]`` into ``tap[1][14]``), which sign-off's extraction
+times at more than +17.3 ps. The global route of R37 ended with 6 overflow
+tracks after its first pass and 1 after the repair's incremental route, on
+one edge at the top-left corner of elastic buffer A's SRAM; detailed
+routing ended with 0 violations.
+
+5 What to change next
 =====================
 
-The clock tree is the main source of lost margin. The unit gates are set
-beside the root before the tree is built but end next to their loads, and
-reader B's subtree then arrives up to 185 ps after the mean at SS. Holding
-the unit gates at the root (placement status locked through the tree) would
-shorten that subtree, and the port-register steps would then need few
-moves. The worst setup paths all run from the equalizer histories into the
-group adders of the same half, so a pipeline register there would give
-20 to 30 ps, at the cost of one more cycle of latency at ``det_data`` and in
-the LMS update, which is an RTL change. Hold margin is thinnest on ``det_valid[1]`` at the output
-stage, where a hold buffer on that one input would give 10 ps.
+The clock tree is the main source of lost margin. The insertion delay of
+clk_sample spreads over 165 ps at SS in R37, because the unit gates are set
+beside the root before the tree is built but end next to their loads, so
+reader B's subtree arrives late. Holding the unit gates at the root
+(placement status locked through the tree) would shorten that subtree and
+the port-skew stage would then need fewer moves. The worst setup paths all
+run from reader A's equalizer history into its group adders, so a pipeline
+register there would give 20 to 30 ps, at the cost of one more cycle of
+latency at ``det_data`` and in the LMS update, which is an RTL change. Hold
+margin is thinnest into ``det_valid[0]`` at the output stage (9.5 ps at FF),
+where a hold buffer on that one input would give about 10 ps.
+
+The mutant score rests on the analysis that sets survivor 21 aside, which
+needs 11 to 13 s of its 15 s CPU limit on a quiet machine and more under a
+whole run's load. The survivors change nothing at the ports, so no bench
+run can catch them.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. port_skew_scan_ends.rst  Runs R30 to R34, port skew at the scan ends
+.. port_skew_scan_ends.rst  Runs R30 to R36, port skew at the scan ends
 .. ===========================================================================
 
 ==============================================
-Port skew at the scan ends, runs R30 to R34
+Port skew at the scan ends, runs R30 to R36
 ==============================================
 
 1 Cause
@@ -143,3 +143,52 @@ extraction fell from 10.4 ps to 4.6 ps, below its 5 ps margin. In its second
 pass the stage also set the ADC group's buffer beside the gate a second
 time, at the same size, which counts as a move but changes nothing. TT is
 not measured by the stage. The full sign-off was not run.
+
+5 Chain ends on port registers, run R36
+=======================================
+
+R35 passed port skew only with the clock-tree step's gate copies, which the
+project's equivalence proof cannot pair with the RTL. Its options for clock
+gates that stand for enables, or for copied gates, still left the five
+copies without partner and the proof undecided, and a proof with registers
+paired one to one found no partner for about 12,000 registers
+(``tools/log_excerpts.rst``). The copies stay out.
+
+The cause is the choice of chain end. The stitch ended chain 0 on whatever
+flop its serpentine order put last, and that flop sat behind the unit gate
+of reader B and a group gate of lane 0. Driving ``scan_out[0]`` made it a
+port register, and neither port-register step can bring one register
+forward past two gates. The stitch (``flow/scan_stitch.tcl``) now ends each
+chain on a register that is on a mission port path already: it finds the
+registers in the fan-out of the mission inputs and the fan-in of the
+mission outputs, ends each chain on the last of them in its own order, and
+gives a chain that holds none the nearest free one of the same clock from
+another chain. The set of port registers that sign-off judges is then the
+mission set, which the clock tree's port groups and the port-skew stage
+already keep near the mean.
+
+R36 is the flow from placement on, at 8 threads, on the netlist and
+floorplan of the final flow of R35 without gate copies. The stitch found 165
+mission port registers. Chains 0 to 14 now end on ADC capture registers of
+both readers, output-stage slices, ``u_control.read_gate`` and
+``u_control.head_zone`` bits, chain 15 on ``reg_rdata[31]``, with 400 to
+407 flops in each sample chain.
+
+.. table:: Port skew of R36
+
+   ===================================  ============================
+   Figure                               R36
+   ===================================  ============================
+   Port skew stage, before its moves    39.1 ps (u_aligner.sample_a_3[12])
+   Port skew stage, after 5 moves       27.3 ps (det_valid[1])
+   Sign-off port skew, SS               27.1 ps of 34.48, 0 of 64 over
+   Sign-off port skew, TT / FF          20.0 / 16.8 ps
+   Setup, func SS                       +17.3 ps
+   Hold, func FF                        +9.5 ps
+   Clock skew                           100.3 ps
+   ===================================  ============================
+
+The sign-off figures come from ``signoff run signoff/maggiore_tr.toml -j 8
+--only clocks,slack`` on R36 (S25, partial). The global route of R36 leaves
+6 overflow tracks after its first pass and 1 after the repair's incremental
+route, on one edge at the top-left corner of elastic buffer A's SRAM.

@@ -52,16 +52,19 @@ stage does not give. Area is standard-cell area from the stage's database.
    R31   final         clock tree copies gates for ports     +8.0       0          +4.4      3 tr      0      62.5      R30-R34
    R34   final         port-skew stage moves groups, twice   +10.8      0          +5.7      3 tr      0      62.5      R30-R34
    R35   final         clean rebuild with R31 and R34        +10.8      0          +5.7      3 tr      0      62.5      S24
+   R36   final         chains end on mission port registers  +17.3      0          +9.5      1 tr      0      62.5      R30-R36
+   R37   final         clean rebuild with R36                +17.3      0          +9.5      1 tr      0      62.5      S26
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15, R19, R20, R28 to R30, R34 and R35 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R15, R19, R20, R28 to R30 and R34 to R37 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. Slack of R21 to R27 is the last row of the repair at global
 route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
-paths. Slack of R31 is the port-skew stage's own extraction. R12 and R13 were run at 14 taps.
+paths. Slack of R31 is the port-skew stage's own extraction. Overflow of R36 and R37
+is after the repair's incremental route; their first pass left 6 tracks. R12 and R13 were run at 14 taps.
 
 2 Sign-off runs
 ===============
@@ -87,4 +90,9 @@ listed below with the layout each judged.
    S24   R35     28 checks passed; mutants 25 of 30 and the slip run in
                  gate-level simulation from two random starts failed
                  (``make signoff`` in a fresh clone, record clean_signoff)
+   S25   R36     partial (clocks, slack): port skew 27.1 ps at SS, passed
+                 (record port_skew_scan_ends)
+   S26   R37     28 checks passed; mutants 25 of 30 failed, the analysis
+                 of one survivor stopped at its CPU limit; figures
+                 recorded (record clean_signoff)
    ====  ======  ===========================================================
