@@ -353,10 +353,10 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # runs to the end, and any one failing fails the target. Sign-off runs at a
 # fixed number of jobs, so that a run repeats exactly. SIGNOFF_FLAGS takes
 # --record or --release. The two go in runs of their own, since a release
-# compares its figures with the record. Six jobs leave the mutant analysis, which has a fixed CPU limit,
-# less contention than eight, under which it left a survivor undecided in
-# S22 and S24.
-SIGNOFF_JOBS  = 6
+# compares its figures with the record. The mutant analysis has a fixed CPU
+# limit, and it left a survivor undecided at eight jobs (S22, S24) and at six
+# (S26), but not at four (S27).
+SIGNOFF_JOBS  = 4
 SIGNOFF_FLAGS =
 
 signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
