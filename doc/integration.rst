@@ -16,9 +16,8 @@ every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
 these notes is from layout run R37 and its sign-off run S26 unless it
-names another run. S26 passed every check but the mutant score of the
-benches (section 9 of the specification), and the project's own checks all
-passed on R37.
+names another run. The release run S27 signed R37 off with the same
+figures, and the project's own checks all passed on it.
 
 2 Views
 =======

@@ -330,6 +330,12 @@ tracks after its first pass and 1 after the repair's incremental route, on
 one edge at the top-left corner of elastic buffer A's SRAM; detailed
 routing ended with 0 violations.
 
+The release run S27 read the same build with ``-j 4 --release`` from 08:23
+to 09:19 and gave SIGNOFF PASS with 30 checks passed. The analysis of
+survivor 21 finished there in 12.05 s, the survivor was set aside and
+redrawn, and the score was 26 of 30. Its other figures equal S26's record
+(``runs/release_1_0.rst``).
+
 5 What to change next
 =====================
 

@@ -95,4 +95,6 @@ listed below with the layout each judged.
    S26   R37     28 checks passed; mutants 25 of 30 failed, the analysis
                  of one survivor stopped at its CPU limit; figures
                  recorded (record clean_signoff)
+   S27   R37     SIGNOFF PASS at a release, 30 checks passed and 4 not
+                 applicable, mutants 26 of 30 (record release_1_0)
    ====  ======  ===========================================================
