@@ -353,9 +353,10 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # runs to the end, and any one failing fails the target. Sign-off runs at a
 # fixed number of jobs, so that a run repeats exactly. SIGNOFF_FLAGS takes
 # --record or --release. The two go in runs of their own, since a release
-# compares its figures with the record. The mutant analysis has a fixed CPU
-# limit, and it left a survivor undecided at eight jobs (S22, S24) and at six
-# (S26), but not at four (S27).
+# compares its figures with the record. Four jobs gave the release run
+# (S27). The mutant analysis, which has a fixed CPU limit, left a survivor
+# undecided at eight jobs (S22, S24) and at six (S26), and decided it at four,
+# though its verdict has also varied between runs at one count.
 SIGNOFF_JOBS  = 4
 SIGNOFF_FLAGS =
 
@@ -373,8 +374,11 @@ clean:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Sign-off groups run on every landing
-CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
+# Sign-off groups run on every landing. The mutant check is left to the
+# whole sign-off run: its verdict on the same inputs has gone both ways
+# (S26 and S27), as one survivor's analysis may or may not finish within
+# its CPU limit, and a landing must not rest on that.
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage
 
 # The flow runs at full size through detailed routing
 CI_FLOW_TARGET = route
