@@ -336,6 +336,19 @@ survivor 21 finished there in 12.05 s, the survivor was set aside and
 redrawn, and the score was 26 of 30. Its other figures equal S26's record
 (``runs/release_1_0.rst``).
 
+R38 is ``make signoff`` in a fresh clone of commit ``b64f1e1``, which
+differs from ``d00c435`` only in documents and in the sign-off job count,
+now pinned at four. It ran in one go from 09:22 to 10:48, with the CI
+pre-test of the next commit beside it for its first 12 minutes. Its final
+DEF is that of R37 (the same MD5), the own checks passed with the same
+figures, the views were built, and its sign-off run S28 gave::
+
+   SIGNOFF PASS maggiore_tr: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+The analysis of survivor 21 finished in 10.82 s, and the mutant score was
+26 of 30. Every figure of S28 matched the record (18 of 18 items).
+
 5 What to change next
 =====================
 

@@ -27,7 +27,9 @@ CPU limit, and a new mutant was drawn in its place. In S26, on the same
 build at six jobs, the same analysis was stopped at the limit and the score
 was 25 of 30, so the mutant check is the one whose verdict can change with
 the machine's load. The release faults, the power fault included, were all
-caught (7 of 7).
+caught (7 of 7). R38, a second ``make signoff`` from a fresh clone of the
+release's sources, rebuilt the same final DEF and passed in one go (S28,
+``runs/clean_signoff.rst``).
 
 .. table:: Sign-off figures of the release (S27)
 
@@ -91,9 +93,10 @@ SDC as with the flow's on the same views.
 4 Not run or not met
 ====================
 
-* The sign-off step of the ``make signoff`` target itself did not run: it
-  was given ``--release`` and ``--record`` together, which the command
-  refuses, and S26 and S27 were started by hand on the same build.
+* The sign-off step of R37's ``make signoff`` did not run: it was given
+  ``--release`` and ``--record`` together, which the command refuses, and
+  S26 and S27 were started by hand on the same build. R38 then ran the
+  whole target in one go.
 * Global route ends with 1 overflow track after the repair's incremental
   route, against a target of zero. Detailed routing is clean.
 * Sign-off's DRC deck ran on 52 of the die's 256 windows, as it draws them.

@@ -54,16 +54,17 @@ stage does not give. Area is standard-cell area from the stage's database.
    R35   final         clean rebuild with R31 and R34        +10.8      0          +5.7      3 tr      0      62.5      S24
    R36   final         chains end on mission port registers  +17.3      0          +9.5      1 tr      0      62.5      R30-R36
    R37   final         clean rebuild with R36                +17.3      0          +9.5      1 tr      0      62.5      S26
+   R38   final         clean rebuild of the release sources  +17.3      0          +9.5      1 tr      0      62.5      S28
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15, R19, R20, R28 to R30 and R34 to R37 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R15, R19, R20, R28 to R30 and R34 to R38 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. Slack of R21 to R27 is the last row of the repair at global
 route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
-paths. Slack of R31 is the port-skew stage's own extraction. Overflow of R36 and R37
+paths. Slack of R31 is the port-skew stage's own extraction. Overflow of R36 to R38
 is after the repair's incremental route; their first pass left 6 tracks. R12 and R13 were run at 14 taps.
 
 2 Sign-off runs
@@ -97,4 +98,7 @@ listed below with the layout each judged.
                  recorded (record clean_signoff)
    S27   R37     SIGNOFF PASS at a release, 30 checks passed and 4 not
                  applicable, mutants 26 of 30 (record release_1_0)
+   S28   R38     SIGNOFF PASS, 30 checks passed and 4 not applicable, in
+                 one ``make signoff`` from a fresh clone (record
+                 clean_signoff)
    ====  ======  ===========================================================
