@@ -60,6 +60,10 @@ export NOTCH_AREA = 0 0 69.12 69.12
 # body and at the end of each arm. The unit clock gates are set beyond them.
 export INNER_CORNER_KEEPOUT = 5.4
 
+# Height and length in um of the band without rows along the notch's top
+# edge, west of the corner square (flow/floorplan.tcl).
+export INNER_CORNER_BAND = 2.16 21.6
+
 export FOOTPRINT_TCL      = $(FLOW_SETTINGS)/pins.tcl
 export PRE_FLOORPLAN_TCL  = $(FLOW_SETTINGS)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
@@ -76,6 +80,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 4
 export MACRO_ROWS_HALO_Y   = 2
+
+# Height in um of the bands without rows above and below each elastic buffer
+# (flow/macros.tcl).
+export BUFFER_CHANNEL = 4.0
 
 export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 

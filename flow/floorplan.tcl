@@ -55,49 +55,37 @@ set keepout_east  [list $notch_right [expr {$notch_top - $keepout}] \
 odb::dbBlockage_create $block {*}$keepout_north
 odb::dbBlockage_create $block {*}$keepout_east
 
+# The wires between the west arm and the rest of the block run east along the
+# notch's top edge to the corner, in the first rows above it. Wherever rows
+# are, the M2 to M5 vias of the grid take part of the horizontal tracks at
+# each M5 strap, every 2.7 um, so these rows were as full as the routes
+# allowed, and the global route overflowed in them 6 to 12 um west of the
+# corner. A band without rows (INNER_CORNER_BAND, height and length in um)
+# runs along the notch's top edge from the corner square westwards and leaves
+# those tracks to the wires. Its length ends short of the ADC pins. The same
+# band along the notch's right edge, in the south arm, left reader B's clock
+# paths to its port registers 70 to 110 ps late, and is not used.
+lassign $::env(INNER_CORNER_BAND) band_height band_length
+set band_north [list [expr {$notch_right - round($band_length * $unit)}] $notch_top \
+                     [expr {$notch_right - $keepout}] [expr {$notch_top + round($band_height * $unit)}]]
+odb::dbBlockage_create $block {*}$band_north
+
 # ------------------------------------------------------------------------------
 # Row cut
 # ------------------------------------------------------------------------------
 
-# Removes the sites of every row that overlaps the box, keeping the parts on
-# either side of it on the row's site grid.
-proc cut_rows {block x0 y0 x1 y1} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
-    if {[$box xMin] >= $x1 || [$box xMax] <= $x0} continue
-
-    set site      [$row getSite]
-    set site_step [$row getSpacing]
-    set name      [$row getName]
-    set origin_x  [$box xMin]
-    set origin_y  [$box yMin]
-    set orient    [$row getOrient]
-    set sites     [$row getSiteCount]
-    set west      [expr {max(0, ($x0 - $origin_x) / $site_step)}]
-    set first     [expr {($x1 - $origin_x + $site_step - 1) / $site_step}]
-
-    odb::dbRow_destroy $row
-    if {$west > 0} {
-      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west $site_step
-      set name ${name}_east
-    }
-    if {$first < $sites} {
-      odb::dbRow_create $block $name $site [expr {$origin_x + $first * $site_step}] $origin_y \
-        $orient HORIZONTAL [expr {$sites - $first}] $site_step
-    }
-  }
-}
+source [file join [file dirname [info script]] rows.tcl]
 
 # Rows that cross the notch restart at its right edge, so that no tap, end cap
 # or rail lands in it. The row that sits on the notch's top edge is cut too,
 # because its lower rail lies half inside the obstruction and would be lost.
 cut_rows $block $notch_left $notch_bottom $notch_right [expr {$notch_top + 1}]
 
-# The keep-out has no rows either, so that the taps and end caps of the rows
+# The keep-out and the band have no rows either, so that the taps and end caps of the rows
 # beside it stay outside the blockage.
 cut_rows $block {*}$keepout_north
 cut_rows $block {*}$keepout_east
+cut_rows $block {*}$band_north
 
 # ------------------------------------------------------------------------------
 # Scan swap

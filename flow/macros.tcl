@@ -99,3 +99,31 @@ place_sram fakeregfile_64x64 *u_aligner*u_buffer_a* $x $y R0
 # east, with the clear band beyond them.
 set x [expr {$x + $buffer_width + 2 * $band}]
 place_sram fakeregfile_64x64 *u_aligner*u_buffer_b* $x $y MY
+
+# ------------------------------------------------------------------------------
+# Channels beside the elastic buffers
+# ------------------------------------------------------------------------------
+
+# The macros block M1 to M4, so a wire that crosses an elastic buffer from
+# west to east has only M6 over it, and the M6 straps take part of that. The
+# wires between the logic on either side of buffer A used every M6 track over
+# it, and the global route overflowed there by one track. Above and below
+# each buffer a band without rows (BUFFER_CHANNEL um high, as wide as the
+# buffer and its side halo) has no cells and so none of the grid's M2 to M5
+# vias, and its horizontal tracks on M2, M4 and M6 take the wires that go
+# round the buffer. The platform's halo leaves only 2 um.
+source [file join [file dirname [info script]] rows.tcl]
+set side    [expr {round($::env(MACRO_ROWS_HALO_X) * $unit)}]
+set channel [expr {round($::env(BUFFER_CHANNEL) * $unit)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $side}]
+  set x1 [expr {[$box xMax] + $side}]
+  foreach {y0 y1} [list [$box yMax] [expr {[$box yMax] + $channel}] \
+                        [expr {[$box yMin] - $channel}] [$box yMin]] {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    cut_rows $block $x0 $y0 $x1 $y1
+  }
+}
+
