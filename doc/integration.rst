@@ -15,8 +15,8 @@ south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R37 and its sign-off run S26 unless it
-names another run. The release run S27 signed R37 off with the same
+these notes is from layout run R62 and its sign-off run S32 unless it
+names another run. The release run S33 signed R62 off with the same
 figures, and the project's own checks all passed on it.
 
 2 Views
@@ -102,23 +102,23 @@ The hand-off SDCs give each budget relative to the clock edge at the port,
 with the mean arrival of that corner added to an input delay and taken off
 an output delay. The mean arrivals are listed below.
 
-.. table:: Mean clock arrival at the registers, run R37 (ps)
+.. table:: Mean clock arrival at the registers, run R62 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      247.161     176.491
-   func        FF      138.440     103.106
-   scan_shift  SS      237.176     177.786
-   scan_shift  FF      133.566     103.113
+   func        SS      245.488     148.764
+   func        FF      140.718     87.712
+   scan_shift  SS      240.780     148.244
+   scan_shift  FF      137.965     85.826
    ==========  ======  ==========  ==========
 
 Every port register is clocked within 5% of its clock's period of the mean
 (34.48 ps for clk_sample), as the budgets assume, and each scan chain ends
 on a register that is on a mission port path already (section 8). Sign-off
-reads a port skew of 27.1 ps at SS, 20.0 ps at TT and 16.8 ps at FF for
-clk_sample, with none of its 64 port registers over, and at most 2.6 ps for
-clk_reg (S26).
+reads a port skew of 24.1 ps at SS, 14.5 ps at TT and 11.9 ps at FF for
+clk_sample, with none of its 64 port registers over, and at most 1.7 ps for
+clk_reg (S32).
 
 The two clocks are asynchronous to each other, and every path between them
 passes a synchronizer in the macro. ``scan_en`` and ``test_mode`` are held
@@ -135,45 +135,45 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R37 (mW)
+.. table:: Power of the workloads at TT, run R62 (mW)
 
    ==========================  ===========  ==========  =============  =======  ==============  ===========
    Workload                    Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
    ==========================  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     8,280        14.74       23.15          6.02     43.90           40.06
-   Idle, read gate low         11,997       0.36        0.36           0.40     1.12            8.89
-   Reader A alone, B isolated  3,105        7.11        11.30          3.19     21.60           24.45
-   Reader B alone, A isolated  3,105        7.57        10.50          3.37     21.44           24.45
+   Full load, both readers     8,280        14.78       23.45          5.63     43.85           40.06
+   Idle, read gate low         11,997       0.36        0.34           0.49     1.19            8.89
+   Reader A alone, B isolated  3,105        7.16        11.35          3.06     21.58           24.45
+   Reader B alone, A isolated  3,105        7.61        10.78          3.29     21.68           24.45
    ==========================  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.5% of full load, and one reader 49.2% (A) or
-48.8% (B), against the limits of 15% and 60%. The SRAM figures are those of
+Idle standard-cell power is 2.7% of full load, and one reader 49.2% (A) or
+49.4% (B), against the limits of 15% and 60%. The SRAM figures are those of
 their typical Liberty views and are estimates.
 
-Sign-off's own power check (S26) takes the full-load window of the workload
-run and gives 99.85 mW. Of that, 56.31 mW is the SRAM macros, their Liberty
-power plus the 2 mW per active macro that the requirements set, and 43.54
-mW the standard cells, against 43.90 mW in the project's own figure. The
+Sign-off's own power check (S32) takes the full-load window of the workload
+run and gives 99.80 mW. Of that, 56.31 mW is the SRAM macros, their Liberty
+power plus the 2 mW per active macro that the requirements set, and 43.49
+mW the standard cells, against 43.85 mW in the project's own figure. The
 two figures differ by sign-off's own extraction.
 
 6 Static IR drop
 ================
 
 The static drops of the macro and of the chip grid above it add, so the
-specification's 3% per rail is shared between them. Sign-off run S26
+specification's 3% per rail is shared between them. Sign-off run S32
 computed the macro's own drop at 0.7 V with ideal supplies at its M9 pins,
-at that run's full-load power (99.85 mW, of which 56.31 mW in the SRAM
+at that run's full-load power (99.80 mW, of which 56.31 mW in the SRAM
 macros with 2 mW added per macro). The worst drop of
 VDD is at elastic buffer B's SRAM and that of VSS at buffer A's. The drops and what remains of 3% for
 the chip grid are listed below.
 
-.. table:: Static IR drop of each rail at full load, run S26 on R37
+.. table:: Static IR drop of each rail at full load, run S32 on R62
 
    ======  ==================  ===========================
    Rail    Macro's own drop    Remaining for the chip grid
    ======  ==================  ===========================
-   VDD     1.68% (11.8 mV)     1.32% (9.2 mV)
-   VSS     1.56% (10.9 mV)     1.44% (10.1 mV)
+   VDD     1.69% (11.8 mV)     1.31% (9.2 mV)
+   VSS     1.57% (11.0 mV)     1.43% (10.0 mV)
    ======  ==================  ===========================
 
 7 Resets
@@ -223,17 +223,16 @@ mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
 listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R37
+.. table:: Scan chains, run R62
 
    ==========================  ==========  =====  =============
    Chains                      Clock       Flops  End to end
    ==========================  ==========  =====  =============
-   0, 4, 6, 7, 9, 10, 12, 13   clk_sample  406    non-inverting
-   1                           clk_sample  404    non-inverting
-   2                           clk_sample  405    inverting
-   3, 11, 14                   clk_sample  407    inverting
-   5                           clk_sample  400    non-inverting
-   8                           clk_sample  401    inverting
+   0, 1, 8, 13                 clk_sample  405    inverting
+   2, 11                       clk_sample  404    non-inverting
+   3, 7, 14                    clk_sample  407    inverting
+   4, 5, 6, 10, 12             clk_sample  406    non-inverting
+   9                           clk_sample  400    non-inverting
    15                          clk_reg     127    inverting
    ==========================  ==========  =====  =============
 

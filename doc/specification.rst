@@ -17,7 +17,7 @@ equalizer that gives two 8-bit samples per cycle to the soft detector.
 
 The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz, with
 eight SRAM macros. Its planned size is the measured one, 45,570
-synthesized and 52,552 placed cells at TAPS_PER_READER = 16 (run R37, the
+synthesized and 53,444 placed cells at TAPS_PER_READER = 16 (run R62, the
 placed cells as counted by the project's Vt-mix check on the final layout).
 The requirements estimated about 80,000 placed cells, but the design at the
 top of the tap range synthesizes to fewer, and it is not padded. The analog
@@ -1254,13 +1254,13 @@ The read gate is first captured high in cycle *e* (section 4.5) and stays
 high for at least 12,000 cycles. Every sample z on ``det_data`` with its
 ``det_valid`` bit high in cycles e+4,000 to e+11,999 is measured, with d(z)
 the decision of section 4.4 for L = 72. The bounds are listed below with
-the figures of the testbench's ``steps`` run in sign-off run S26, which
+the figures of the testbench's ``steps`` run in sign-off run S32, which
 reads set 1 at the smallest corner and set 6 at the largest.
 
 .. table:: Error bound after settling
 
    =============================================  ==============  ============  ============
-   Quantity                                       Bound           S26,          S26,
+   Quantity                                       Bound           S32,          S32,
                                                                   smallest      largest
    =============================================  ==============  ============  ============
    mean of abs(z - d(z)) over the window          at most 6.0     4.15          2.38
@@ -1438,6 +1438,14 @@ obstruction already takes part of the tracks, and cells placed up to it
 took about a quarter of the rest for their own pins, so the global route of
 R20 overflowed there. The size is the flow setting INNER_CORNER_KEEPOUT.
 
+West of the corner square, a band 2.16 um high along the notch's top edge,
+from x 47.52 to 63.72, has no rows and a hard placement blockage as well
+(INNER_CORNER_BAND). The wires between the west arm and the rest of the
+block run east to the corner in the first rows above the notch, and where
+rows are, the grid's M2 to M5 vias at every M5 strap pair take part of the
+horizontal tracks. No such band lies along the notch's right edge, where it
+delayed reader B's clock to its port registers (runs R52 and R56).
+
 8.1 Outline
 -----------
 
@@ -1452,11 +1460,11 @@ The outline was derived at RTL freeze from the synthesized netlist of run
 R16 at TAPS_PER_READER = 16, whose standard cells with scan flops took
 6,848 um2, and it has been fixed since. Sign-off holds the die area to at
 most 23,852 um2, the 154.44 um box. The table below repeats the derivation
-for the netlist of run R37. With the tie cells and the timing repair of the
+for the netlist of run R62. With the tie cells and the timing repair of the
 floorplan stage, it fills the fixed outline to 62.5%, within the 1.5 points
 that the floorplan rules allow.
 
-.. table:: Outline derivation, run R37
+.. table:: Outline derivation, run R62
 
    ======================================  ================================
    Quantity                                Value
@@ -1481,7 +1489,7 @@ that the floorplan rules allow.
 The data flow sets the regions below. Reader A's bus enters on the notch's
 top edge and reader B's on its right edge, and both streams meet at the inner
 corner, where the elastic buffers and the aligner sit. The contents are
-those of run R37 after placement.
+those of run R62 after placement.
 
 .. table:: Regions
 
@@ -1489,30 +1497,34 @@ those of run R37 after placement.
    Region      Bounds (um)                         Contents
    ==========  ==================================  ===================================
    West arm    x 0 to 69.12, y 69.12 to 154.44     u_tr_a and its tables, tap set A,
-                                                   a third of reader A's equalizer
-                                                   half, part of the register port
-   South arm   x 69.12 to 154.44, y 0 to 69.12     u_tr_b and its tables, most of the
-                                                   aligner, most of reader B's
-                                                   equalizer half, the output stage
-                                                   at its inner end
+                                                   reader B's phase detector, loop
+                                                   filter and accumulator, an eighth
+                                                   of reader A's equalizer half, most
+                                                   of the register bank
+   South arm   x 69.12 to 154.44, y 0 to 69.12     the rest of u_tr_b and its tables,
+                                                   most of the aligner, most of
+                                                   reader B's equalizer half
    Body        x 69.12 to 154.44, y 69.12 to       elastic buffers at the inner corner,
                154.44                              most of reader A's equalizer half,
-                                                   the rest of reader B's, control and
-                                                   register port on the north edge,
-                                                   tap set B
+                                                   the rest of reader B's, the output
+                                                   stage beside the detector pins,
+                                                   control and register port on the
+                                                   north edge, tap set B
    ==========  ==================================  ===================================
 
-The readers follow their ADC pins and tables. In R37 u_tr_a lies wholly in
-the west arm, and u_tr_b in the south arm but for ten cells. The equalizer
-halves are not fenced. Their widest connections are the tap words to
-control and the partial sums to the output stage, not the 16-bit sample
-streams, and the placer puts them where these are short. In R37 reader A's
-half has 65% of its cells in the body and 34% in the west arm, and reader
-B's half 61% in the south arm and 39% in the body. Reader A's half is
-therefore split across the inner corner, as a half of P14 was, but its paths
-meet setup on the extracted layout of R37 (worst 11.1 ps at SS, from
-``make timing``). The output stage lies at the inner end of the south arm,
-just below the inner corner, about 80 um west of the detector pins. The
+The readers follow their ADC pins and tables, but for one part. In R62
+u_tr_a lies wholly in the west arm, and u_tr_b in the south arm but for its
+phase detector, loop filter and accumulator (1,324 cells), which the placer
+put in the west arm just above the notch, 15 to 40 um west of the corner.
+Reader B's loop therefore turns the corner twice, and its paths meet setup
+on the extracted layout (section 9). The equalizer halves are not fenced.
+Their widest connections are the tap words to control and the partial sums
+to the output stage, not the 16-bit sample streams, and the placer puts them
+where these are short. In R62 reader A's half has 87% of its cells in the
+body and 12% in the west arm, and reader B's half 78% in the south arm and
+22% in the body. The output stage lies at the east edge of the body, beside
+the detector pins. Setup on the extracted layout of R62 is +10.3 ps at SS
+from ``make timing``, the flow's own extraction. The
 placement density is 0.60, because in P14 the placer split one half between
 the west arm and the body, across the inner corner, and its adder trees then
 ran over long wires.
@@ -1521,21 +1533,21 @@ the tap-set write words from filling the tracks there (R28). No region may excee
 70% after placement. The table below gives the cells and area of each unit
 by region after placement, macros included.
 
-.. table:: Cells and area by unit and region after placement, run R37 (cells / um2)
+.. table:: Cells and area by unit and region after placement, run R62 (cells / um2)
 
    ======================  ===============  ===============  ===============
    Unit                    West arm         South arm        Body
    ======================  ===============  ===============  ===============
-   u_tr_a                  4,542 / 1,406    0                0
-   u_tr_b                  2 / 1            4,539 / 1,402    8 / 3
-   u_aligner               163 / 26         5,533 / 938      622 / 562
-   u_equalizer.u_half_a    3,873 / 583      47 / 8           7,438 / 1,146
-   u_equalizer.u_half_b    0                7,062 / 1,042    4,444 / 704
-   u_equalizer, output     10 / 1           698 / 104        33 / 5
-   u_control               462 / 1,629      3 / 0            1,241 / 1,775
-   u_registers             1,147 / 202      57 / 8           1,230 / 237
-   top level               1,259 / 81       1,380 / 86       2,685 / 163
-   Utilization             66.6%            60.8%            63.1%
+   u_tr_a                  4,538 / 1,405    0                0
+   u_tr_b                  1,324 / 179      3,230 / 1,227    0
+   u_aligner               235 / 38         5,340 / 905      730 / 583
+   u_equalizer.u_half_a    1,383 / 209      53 / 10          9,935 / 1,518
+   u_equalizer.u_half_b    21 / 4           8,969 / 1,349    2,530 / 394
+   u_equalizer, output     43 / 6           20 / 3           684 / 101
+   u_control               755 / 1,686      2 / 0            950 / 1,719
+   u_registers             1,728 / 308      54 / 7           659 / 132
+   top level               1,303 / 85       1,608 / 103      2,435 / 147
+   Utilization             66.5%            61.1%            63.1%
    ======================  ===============  ===============  ===============
 
 8.3 Macros
@@ -1552,7 +1564,12 @@ north edge, away from the inner corner. Every wire between the two arms
 passes the inner corner, so elastic buffer A stands 20 um east of it. At
 10 um the global route of R12 overflowed along its pin edge. Reader B's side
 of the aligner is placed east of buffer B, which therefore faces east. No row
-lies within 4 um of a macro's side or 2 um of its top and bottom.
+lies within 4 um of a macro's side or 2 um of its top and bottom, and
+none within 4 um of an elastic buffer's top and bottom (BUFFER_CHANNEL):
+a wire that crosses a buffer has only M6 above it, and these channels,
+without cells and so without the grid's M2 to M5 vias, carry the wires
+that go round it. With them the global route of R62 ends with no overflow
+(runs R39 to R62).
 
 The two tap sets face the control logic between them, A from the west and B
 from the east. A tap set's read word leaves from the lowest 12.3 um of its
@@ -1571,7 +1588,7 @@ R22 overflowed there.
    B (u_tapset_b)  R0      106.6 to 118.8   126.1 to 138.3
    ==============  ======  ===============  ===============
 
-The write words still share 7.7 um of rows. The macros of run R37 are placed
+The write words still share 7.7 um of rows. The macros of run R62 are placed
 as listed below (lower left corner).
 
 .. table:: Macro placement
@@ -1639,8 +1656,8 @@ M5 runs at half the kit's pitch because the cells draw about 6 W/mm2 at
 third of the horizontal tracks where the tap-set words cross the control
 region (R20 to R22). The cut pitches keep the V6 and V8 arrays within the
 kit's spacing rules. Static IR drop is limited to 3% per rail. At the
-full-load power of the workload run, sign-off run S26 reads 1.68% on VDD
-and 1.56% on VSS on the layout of R37.
+full-load power of the workload run, sign-off run S32 reads 1.69% on VDD
+and 1.57% on VSS on the layout of R62.
 
 8.6 Scan
 --------
@@ -1663,31 +1680,31 @@ flops are stitched from QN to SI, and scan_out is taken from the last flop's
 QN, so a chain inverts at every stage, and from end to end when its length
 is odd.
 
-In R37 the stitch found 165 mission port registers. The chains of R37 are
+In R62 the stitch found 165 mission port registers. The chains of R62 are
 listed below with the register that ends each. Chain *n* runs from
 scan_in[*n*] to scan_out[*n*].
 
-.. table:: Scan chains, run R37
+.. table:: Scan chains, run R62
 
    ======  ==========  =====  =============  ====================================
    Chain   Clock       Flops  End to end     Last flop
    ======  ==========  =====  =============  ====================================
-   0       clk_sample  406    non-inverting  u_tr_b.adc_capture[1]
-   1       clk_sample  404    non-inverting  u_tr_b.adc_capture[6]
-   2       clk_sample  405    inverting      u_tr_b.adc_capture[9]
-   3       clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 14
-   4       clk_sample  406    non-inverting  u_equalizer.u_output.u_det, slice 13
-   5       clk_sample  400    non-inverting  u_equalizer.u_output.u_det, slice 2
-   6       clk_sample  406    non-inverting  u_tr_a.adc_capture[5]
-   7       clk_sample  406    non-inverting  u_control.read_gate
-   8       clk_sample  401    inverting      u_tr_a.adc_capture[9]
-   9       clk_sample  406    non-inverting  u_tr_a.adc_capture[4]
-   10      clk_sample  406    non-inverting  u_control.head_zone[5]
-   11      clk_sample  407    inverting      u_control.head_zone[0]
-   12      clk_sample  406    non-inverting  u_tr_a.adc_capture[10]
-   13      clk_sample  406    non-inverting  u_control.head_zone[1]
-   14      clk_sample  407    inverting      u_control.head_zone[4]
-   15      clk_reg     127    inverting      u_registers.u_port.reg_rdata[31]
+   0       clk_sample  405    inverting      u_tr_b.adc_capture[0]
+   1       clk_sample  405    inverting      u_tr_b.adc_capture[5]
+   2       clk_sample  404    non-inverting  u_tr_b.adc_capture[10]
+   3       clk_sample  407    inverting      u_equalizer.u_output.det_valid[0]
+   4       clk_sample  406    non-inverting  u_tr_b.adc_capture[6]
+   5       clk_sample  406    non-inverting  u_control.head_zone[0]
+   6       clk_sample  406    non-inverting  u_control.head_zone[3]
+   7       clk_sample  407    inverting      u_equalizer.u_output.det_valid[1]
+   8       clk_sample  405    inverting      u_control.read_gate
+   9       clk_sample  400    non-inverting  u_control.head_zone[4]
+   10      clk_sample  406    non-inverting  u_equalizer.u_output.u_det, slice 14
+   11      clk_sample  404    non-inverting  u_equalizer.u_output.u_det, slice 7
+   12      clk_sample  406    non-inverting  u_control.head_zone[5]
+   13      clk_sample  405    inverting      u_tr_a.adc_capture[7]
+   14      clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 12
+   15      clk_reg     127    inverting      u_registers.u_port.reg_error
    ======  ==========  =====  =============  ====================================
 
 8.7 Floorplan rules
@@ -1765,56 +1782,57 @@ there to 5 ps. The routed repair reads the mode's constraints afresh on the
 routed tree, because the mean arrival written at global route had left
 input ports 15 to 20 ps short of hold once the tree was routed.
 
-The tree of run R37 is described below. Its roots are the two clock ports.
+The tree of run R62 is described below. Its roots are the two clock ports.
 The ten gates on the clk_sample root net do not stay in the rows beyond the
 keep-out. On the final layout each stands among the logic that it clocks,
-19 to 87 um (Manhattan) from the root pin, for example u_gate_tr_a at
-x 21.9, y 108.5 in the west arm and u_gate_tr_b at x 80.2, y 25.1 in the
-south arm. Only their enable registers stay near the inner corner, 10 to
-24 um west of it. The arrivals after the tree, on placement parasitics, are
-listed below.
+24 to 92 um (Manhattan) from the root pin, for example u_gate_tr_a at
+x 21.9, y 113.9 in the west arm and u_gate_tr_b at x 72.5, y 26.2 in the
+south arm. Only their enable logic stays near the inner corner, 14 to 35 um
+west of it and 9 to 23 um above the notch. The arrivals after the tree, on
+placement parasitics, are listed below.
 
-.. table:: Clock arrival after the tree, run R37 (ps)
+.. table:: Clock arrival after the tree, run R62 (ps)
 
    ==================================  ===============  ===============
    Sinks                               SS               FF
    ==================================  ===============  ===============
-   clk_sample registers, mean          251.1            141.1
-   u_tr_a table 0 / table 1            167.8 / 168.0    90.7 / 91.0
-   u_tr_b table 0 / table 1            223.1 / 223.6    117.2 / 117.8
-   u_control tap set A                 174.5            96.8
-   u_control tap set B                 159.4            92.1
-   u_aligner elastic buffer A          260.0            134.9
-   u_aligner elastic buffer B          235.0            123.9
+   clk_sample registers, mean          249.0            143.3
+   u_tr_a table 0 / table 1            196.8 / 196.8    110.6 / 110.6
+   u_tr_b table 0 / table 1            237.0 / 237.5    127.1 / 127.6
+   u_control tap set A                 170.0            95.0
+   u_control tap set B                 155.3            95.4
+   u_aligner elastic buffer A          258.5            144.2
+   u_aligner elastic buffer B          222.1            124.4
    ==================================  ===============  ===============
 
-The SRAM clock pins were aimed at 88.3 ps at FF, 40 ps before the mean
-register arrival of 128.3 ps when they were connected, and the repair that
-follows moved that mean to 141.1 ps. Reader A's tables and both tap sets
-end 44 to 50 ps before the mean at FF. Reader B's tables were connected at
-106.0 and 118.1 ps, the nearest of the nets tried, and end 23 to 24 ps
-before the mean at FF and 28 ps before it at SS, so they fall about 16 ps
-short of the aim.
+The SRAM clock pins were aimed at 93.9 ps at FF, 40 ps before the mean
+register arrival of 133.9 ps when they were connected, and the repair that
+follows moved that mean to 143.3 ps. Both tap sets end 48 ps before the mean
+at FF. Reader A's tables were connected at 103.7 and 110.9 ps and end 33 ps
+before the mean at FF, and reader B's at 116.5 and 128.1 ps, the nearest of
+the nets tried, and end 16 ps before it at FF and 12 ps before it at SS, so
+they fall about 24 ps short of the aim. Elastic buffer A's clock is 1 ps
+after the mean at FF and buffer B's 19 ps before it.
 
-The extracted insertion delay of run R37 is listed below, over the clock
+The extracted insertion delay of run R62 is listed below, over the clock
 pins of the registers and SRAMs, from the timing report of the final
 database in the mission mode (``make timing``). The figures are setup
 arrivals, with the late derate.
 
-.. table:: Insertion delay on the extracted layout, run R37 (ps)
+.. table:: Insertion delay on the extracted layout, run R62 (ps)
 
    ==========  ======  =====  =======  =======  =======  =======
    Clock       Corner  Pins   Minimum  Mean     Maximum  Spread
    ==========  ======  =====  =======  =======  =======  =======
-   clk_sample  SS      6,091  166.7    268.8    332.0    165.4
-   clk_sample  FF      6,091  94.1     149.7    175.3    81.2
-   clk_reg     SS      129    189.1    189.8    190.6    1.5
-   clk_reg     FF      129    108.2    110.4    111.6    3.4
+   clk_sample  SS      6,091  157.3    266.9    353.5    196.2
+   clk_sample  FF      6,091  94.7     152.0    189.2    94.5
+   clk_reg     SS      129    158.3    160.4    161.3    3.0
+   clk_reg     FF      129    91.4     94.1     95.3     3.9
    ==========  ======  =====  =======  =======  =======  =======
 
-Sign-off run S26 reads a mean register arrival of 244.7 ps at SS and 137.5 ps
-at FF for clk_sample, a clock skew of 100.3 ps and a worst clock-pin slew
-of 24.9 ps at TT, against the limit of 60 ps.
+Sign-off run S32 reads a mean register arrival of 244.7 ps at SS and 140.6 ps
+at FF for clk_sample, a clock skew of 110.2 ps and a worst clock-pin slew
+of 42.9 ps at TT, against the limit of 60 ps.
 
 8.9 Port registers after routing
 --------------------------------
@@ -1849,35 +1867,33 @@ registers that the first left over the bound. Only the new buffers are
 legalized, and the touched clock and data nets are routed again.
 
 The table below gives the port registers and the worst slack on the
-extracted layout of run R37 before and after these moves, from the stage's
+extracted layout of run R62 before and after these moves, from the stage's
 own report on the flow's extraction with the mission-mode constraints.
 
-.. table:: Port registers on the routed layout, run R37
+.. table:: Port registers on the routed layout, run R62
 
    ========================================  =================  =================
    Quantity                                  Before             After
    ========================================  =================  =================
-   Mean register arrival, SS / FF (ps)       247.1 / 138.4      247.1 / 138.4
-   Worst register, SS (ps from the mean)     +39.1              \-27.3
+   Mean register arrival, SS / FF (ps)       245.4 / 140.7      245.4 / 140.7
+   Worst register, SS (ps from the mean)     +40.0              \-21.6
    Registers beyond 34.5 ps at SS            1                  0
-   Worst setup / hold slack (ps)             11.4 / 9.5         11.4 / 9.5
-   Registers moved                                              5
-   Buffers added                                                3
+   Worst setup / hold slack (ps)             12.0 / 10.1        10.3 / 7.4
+   Registers moved                                              2
+   Buffers added                                                0
    Router violations                                            0
    ========================================  =================  =================
 
-The stage counts 180 port registers on both clocks in R37. Before its moves
-one was beyond the bound, u_aligner.sample_a_3[12], the first flop of scan
-chain 3, at 39.1 ps late. Four more were beyond the stage's own bound of
-28 ps. The stage took sample_a_3[12] and u_tr_b.u_lane_0.coefficient[5][7],
-the first flop of chain 1, directly onto nets above their leaves, and gave
-three early registers a BUFx2 each (u_equalizer.u_output.det_valid[0] and
-one slice each of u_half_a.u_groups and u_half_b.u_window). The worst is
-then det_valid[1], 27.3 ps early. Every chain ends on a mission port
-register (section 8.6), so no chain end sits behind a gate that the stage
-cannot cross. Sign-off run S26 passes port skew on this layout, at 27.1 ps at
-SS against its bound of 34.48 ps with none of the 64 clk_sample port
-registers over, and at 20.0 ps at TT and 16.8 ps at FF.
+The stage counts 181 port registers on both clocks in R62. Before its moves
+one was beyond the bound, u_tr_b.u_lane_1.product[5][5], at 40.0 ps late,
+and one more beyond the stage's own bound of 28 ps, u_tr_b.history[76], at
+31.6 ps late. The stage took both directly onto nets above their leaves,
+which brought them to 17.6 and 10.6 ps late. The worst is then a slice of
+u_equalizer.u_half_b.u_taps, 21.6 ps early. Every chain ends on a mission
+port register (section 8.6), so no chain end sits behind a gate that the
+stage cannot cross. Sign-off run S32 passes port skew on this layout, at
+24.1 ps at SS against its bound of 34.48 ps with none of the 64 clk_sample
+port registers over, and at 14.5 ps at TT and 11.9 ps at FF.
 
 9 Sign-off
 ==========
