@@ -368,3 +368,186 @@ The mutant score rests on the analysis that sets survivor 21 aside, which
 needs 11 to 13 s of its 15 s CPU limit on a quiet machine and more under a
 whole run's load. The survivors change nothing at the ports, so no bench
 run can catch them.
+
+6 Run R62 and sign-off S32
+==========================
+
+R62 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``f445c90`` with an empty build folder, at the pinned counts (four threads
+for the flow, four sign-off jobs), with the bands without rows above and
+below the elastic buffers and along the notch's top edge
+(``runs/global_route_overflow.rst``). It ran in one go from 13:31 to 14:32:
+synthesis to GDS in 4 minutes, the floorplan check and the own checks to
+13:44, the sign-off run S32 to 14:23 and the hand-off views after it. R61,
+the same target on the same commit on the machine before, was cut off by
+that machine's shutdown during its sign-off; R62's final DEF is R61's and
+R60's (MD5 6f69cc0f9420753ee19f86d8f0b67da9).
+
+The global route ended its first route with 2 overflow tracks, and the
+repair's incremental route with none: the router reports that it stored no
+congestion markers, and no edge over its capacity (router log, tool notes in
+``tools/``). Detailed routing ended with 0 violations. The floorplan check
+passed 14 of 14 targets on the floorplan and 17 of 17 on the placed design,
+and the own checks all passed::
+
+   PASS  vt_mix  SLVT 26.0% of 53444 cells (13884 SLVT, limit 32%) in 6_final.def
+   PASS  gating_share  97.7% of 6210 flops behind clock gates (6066 gated, limit 90%) in 6_final.v
+   PASS  power_ratios  idle 2.7% (limit 15%), reader A 49.2% and reader B 49.4% (limit 60%)
+         of 43.849 mW full load at TT, parasitics 6_final.spef
+   PASS  loop_latency  7 cycles from a symbol's phase to the first phase that includes its error
+   PASS  reset_known  0 unknown values of det_valid, reg_ack, reg_error, scan_out in 1386 samples
+         from reset to 200 register cycles after it, in RTL (and in maggiore_tr.v)
+   PASS  scan_shift  16 chains shift 6206 flops as stitched, with the inversion of their QN outputs
+
+S32 gave::
+
+   SIGNOFF PASS maggiore_tr: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, record
+
+and wrote its figures to ``runs/signoff.csv``. The lock check was not
+applicable because the fresh clone stood in a folder with no locked limits
+beside it; the release run S33 below compared them and passed. The mutant
+score was 26 of 30 over all modules (survivor 21 set aside after its
+analysis, one mutant proved equivalent) and 18 of 20 in control logic, with
+the survivors of S27 and S28 (8, 12, 13, 24; control 98, 104).
+
+.. table:: Figures of S32
+
+   =====================================  ======================
+   Figure                                 S32
+   =====================================  ======================
+   Setup, func SS                         +12.5 ps
+   Hold, func FF / TT / SS                +7.3 / +14.6 / +24.4 ps
+   Port skew, clk_sample SS / TT / FF     24.1 / 14.5 / 11.9 ps (at most 34.5)
+   Port skew, clk_reg SS / TT / FF        0.6 / 0.9 / 1.7 ps (at most 200)
+   Clock skew                             110.2 ps
+   Clock slew, TT                         42.9 ps (at most 60)
+   Static IR drop, VDD / VSS              1.69% / 1.57% (at most 3%)
+   Power at full load, TT                 99.80 mW, 56.31 of it macros
+   DRC, router violations, opens          0, 0, 0
+   Wire length                            412,644 um
+   Coverage, lines / branches             100% / 100% (1,120 / 455)
+   Gate-level simulation                  24 of 24 runs, four starts each
+   Faults                                 6 of 6 caught (one more only at a release)
+   Synthesized cells                      45,570 (45,338 logic)
+   Die area                               23,852 um2
+   Mutants, all / control                 26 of 30 / 18 of 20
+   =====================================  ======================
+
+The five worst setup paths at SS in mission mode, from sign-off's setup
+report, are listed below.
+
+.. table:: Worst setup paths, func SS, S32
+
+   =======  ===============================================  ===============================================
+   Slack    Start                                            End
+   =======  ===============================================  ===============================================
+   12.5 ps  u_tr_b.u_lane_1.product[0][2]                    u_tr_b.u_lane_1.sample[2]
+   17.7 ps  u_equalizer.u_half_b.u_history ... slice[81]     u_equalizer.u_half_b.u_groups ... slice[292]
+   18.5 ps  u_equalizer.u_half_b.u_history ... slice[73]     u_equalizer.u_half_b.u_groups ... slice[100]
+   18.7 ps  u_equalizer.u_half_a.u_history ... slice[122]    u_equalizer.u_half_a.u_groups ... slice[166]
+   19.2 ps  u_equalizer.u_half_b.u_history ... slice[121]    u_equalizer.u_half_b.u_groups ... slice[163]
+   =======  ===============================================  ===============================================
+
+The worst runs inside one interpolator lane of reader B. Its data path is
+531 ps of full adders and the sum logic after the register's 62 ps, and it
+loses 81 ps to the clock, of which reconvergence pessimism gives back 34.
+Both ends hang below the unit gate u_gate_tr_b and the same buffer after
+it. The product registers are clocked at 359 ps, through their lane gate
+(53 ps, with three loads) and two buffers, the last with 25 loads; the
+sample registers at 278 ps, through a small buffer, their own lane gate (16
+ps, one load) and one buffer with 8 loads. The other four are the
+equalizer halves' history into their group adders, as in R37.
+
+The five worst hold paths at FF are listed below. All five are hops of a
+scan chain (QN into the next flop's SI), which the mission mode times too.
+
+.. table:: Worst hold paths, func FF, S32
+
+   =======  ===============================================  ===============================================
+   Slack    Start                                            End
+   =======  ===============================================  ===============================================
+   7.3 ps   u_tr_b.history[76]                               u_tr_b.history[25] (SI)
+   9.9 ps   u_equalizer.u_output.u_det ... slice[10]         u_equalizer.u_output.u_det ... slice[8] (SI)
+   10.1 ps  u_tr_b.history[32]                               u_tr_b.history[68] (SI)
+   10.2 ps  u_control.word_gains_b[21]                       u_control.word_gains_a[22] (SI)
+   10.3 ps  u_tr_b.history[41]                               u_tr_b.history[29] (SI)
+   =======  ===============================================  ===============================================
+
+The clocks' mean register arrival is sign-off's. The insertion range comes
+from ``make timing`` on the same layout (``flow/report_timing.tcl``, the
+flow's own extraction, setup arrivals with the late derate). Sign-off's
+clock skew over both clocks is 110.2 ps.
+
+.. table:: Clock arrival of each clock, R62 (ps)
+
+   ==========  ======  ==================  =======================  ===========
+   Clock       Corner  Mean (sign-off)     Insertion min/mean/max   Spread
+   ==========  ======  ==================  =======================  ===========
+   clk_sample  SS      244.7               157.3 / 266.9 / 353.5    196.2
+   clk_sample  FF      140.6               94.7 / 152.0 / 189.2     94.5
+   clk_reg     SS      147.6               158.3 / 160.4 / 161.3    3.0
+   clk_reg     FF      87.4                91.4 / 94.1 / 95.3       3.9
+   ==========  ======  ==================  =======================  ===========
+
+The flow's own report gives +10.3 ps of setup at SS on the same worst path
+and +7.4 ps of hold at FF, so the flow's extraction is now within about 2 ps
+of sign-off's on the paths that bind.
+
+The hand-off views were built after S32. Each stand-alone SDC, read back in
+plain OpenSTA with only the views' netlist and SPEF and the kit's Liberty
+of its corner, gives the worst slacks below (worst register paths; port
+paths differ from the flow's SDC by up to 20 ps, as in R20, because the
+hand-off SDC holds each budget at the mean arrival).
+
+.. table:: Hand-off SDCs of R62 (worst slack, ps)
+
+   ==========  ======  ===============  =================
+   Mode        Corner  Setup / hold     Unconstrained
+   ==========  ======  ===============  =================
+   func        SS      10.6 / 23.9      0
+   func        FF      183.5 / 7.3      0
+   scan_shift  SS      313.5 / 34.9     11,462
+   scan_shift  FF      328.1 / 14.0     11,462
+   ==========  ======  ===============  =================
+
+The unconstrained endpoints of scan shift lie behind the clock gates, whose
+test enable scan_en holds at 1 in shift, and through which OpenSTA passes no
+clock edge; sign-off times them, and its scan-shift items passed in S32.
+
+The release run S33 read the same build from a clone of commit ``0c8e1ba``
+(the record of S32 added to ``f445c90``), which stood beside the locked
+limits, with ``signoff run signoff/maggiore_tr.toml -j 4 --release`` from
+14:26 to 15:45. Its first 6 minutes ran beside R62's hand-off views, and
+from 15:14 to 15:24 a CI pre-test ran beside it. It gave::
+
+   SIGNOFF PASS maggiore_tr: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+The lock check compared the project's limits with the locked ones and
+passed, every figure equalled the record of S32 (18 of 18 items), the
+release faults, the power fault included, were all caught (7 of 7), and the
+mutant score was again 26 of 30 and 18 of 20, survivor 21 set aside.
+
+6.1 What to change next
+-----------------------
+
+* The clock tree still costs the most margin. clk_sample's insertion now
+  spreads over 196 ps at SS, against 165 ps in R37. The gated branches are
+  balanced coarsely by the tree builder: the worst setup path loses 47 ps
+  net between two gates of one lane, most of it below the gates. Delaying
+  the sample registers' leaf by a buffer after the tree (with hold checked
+  at their fan-out), or balancing the lane gates' subtrees, would give that
+  path 20 to 40 ps.
+* The placer put reader B's phase detector, loop filter and accumulator
+  (1,324 cells) in the west arm, 15 to 40 um west of the corner, so reader
+  B's loop turns the corner twice. A region for u_tr_b's loop in the south
+  arm would shorten it; its paths meet timing now, but it is the part of the
+  floorplan that least follows the plan.
+* No overflow after the repair rests on this netlist and these scripts at
+  four threads: the first route still ends with 2 tracks, and the trials of
+  ``runs/global_route_overflow.rst`` moved the last track with every change.
+  A later RTL or floorplan change is to be judged at global route again.
+* Hold at FF is thinnest on scan hops in reader B's history (7.3 ps). A
+  hold margin of 10 ps in the flow's repair, or a delay cell on those SI
+  pins, would give about 3 ps more.

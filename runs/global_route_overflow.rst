@@ -22,7 +22,7 @@ log, not from the report.
 1 Before
 ========
 
-R39 is the release's scripts (tag v1.0) rebuilt on this machine to global
+R39 is the scripts of release 1.0 (commit b671875) rebuilt on this machine to global
 route. Its first route ends with 6 tracks, and the repair's incremental route
 leaves 1, on the horizontal edge between the gcells at x 88.92 to 89.49 and
 89.49 to 90.06 um, y 92.34 to 92.91 um, which carried 8 wires against a

@@ -55,6 +55,30 @@ stage does not give. Area is standard-cell area from the stage's database.
    R36   final         chains end on mission port registers  +17.3      0          +9.5      1 tr      0      62.5      R30-R36
    R37   final         clean rebuild with R36                +17.3      0          +9.5      1 tr      0      62.5      S26
    R38   final         clean rebuild of the release sources  +17.3      0          +9.5      1 tr      0      62.5      S28
+   R39   global route  release scripts on this machine       +7.7       0          +10.0     1 tr      \-     \-        R39-R62
+   R40   global route  no M6 straps over the buffers         +8.6       0          +10.1     0 tr      \-     \-        R39-R62
+   R41   final         no M6 over buffers and tap sets       +12.1      0          +9.0      0 tr      0      \-        R39-R62
+   R42   global route  buffers 5 um lower                    +9.1       0          +10.1     3 tr      \-     \-        R39-R62
+   R43   global route  R40 and R42                           +4.4       0          +10.1     1 tr      \-     \-        R39-R62
+   R44   global route  R40, buffers 10 um lower              +9.3       0          +10.1     1 tr      \-     \-        R39-R62
+   R45   global route  R40, placer target 0.80               +9.7       0          +10.1     0 tr      \-     \-        R39-R62
+   R46   global route  R44, placer target 0.80               +12.4      0          +10.0     0 tr      \-     \-        R39-R62
+   R47   global route  R43, placer target 0.80               +8.0       0          +10.0     3 tr      \-     \-        R39-R62
+   R48   global route  buffers side by side                  +10.7      0          +10.0     3 tr      \-     \-        R39-R62
+   R49   global route  R41 and R42                           +8.0       0          +10.1     2 tr      \-     \-        R39-R62
+   R50   global route  R41, placer target 0.80               +10.7      0          +10.0     0 tr      \-     \-        R39-R62
+   R51   global route  R41, M5 nets spread apart             +10.5      0          +10.0     0 tr      \-     \-        R39-R62
+   R52   final         row-free bands, both notch edges      +16.0      0          +7.1      0 tr      0      \-        R39-R62
+   R53   global route  R52, placer target 0.80               +10.3      0          +10.0     1 tr      \-     \-        R39-R62
+   R54   global route  R52 and R42                           +13.3      0          +10.0     0 tr      \-     \-        R39-R62
+   R55   global route  R53 and R42                           +11.1      0          +10.0     3 tr      \-     \-        R39-R62
+   R56   final         R52, 4 um rows off all macros         +2.9       0          +6.4      0 tr      0      \-        R39-R62
+   R57   final         4 um rows off all macros              +16.0      0          +9.2      4 tr      0      \-        R39-R62
+   R58   final         R57, band on the notch top            +3.5       0          +10.3     1 tr      0      \-        R39-R62
+   R59   final         4 um channels at the buffers          +1.5       0          +9.2      1 tr      0      \-        R39-R62
+   R60   final         R59, band on the notch top            +12.5      0          +7.3      0 tr      0      \-        S30, R39-R62
+   R61   final         clean rebuild with R60, cut off       \-         \-         \-        0 tr      0      62.5      R39-R62
+   R62   final         clean rebuild with R60                +12.5      0          +7.3      0 tr      0      62.5      S32, R39-R62
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -65,7 +89,15 @@ FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. Slack of R21 to R27 is the last row of the repair at global
 route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
 paths. Slack of R31 is the port-skew stage's own extraction. Overflow of R36 to R38
-is after the repair's incremental route; their first pass left 6 tracks. R12 and R13 were run at 14 taps.
+is after the repair's incremental route; their first pass left 6 tracks.
+Runs R39 to R62 start from the synthesized netlist of the release sources.
+Their overflow is after the repair's incremental routes, read from the
+router's log. Slack of R39, R40, R42 to R51 and R53 to R55 is the last row
+of the repair at global route; of R41, R52 and R56 to R59 the routed
+repair's own extraction (setup) and the port-skew stage's (hold); of R60
+and R62 sign-off's (S30, S32). R61 ran ``make signoff`` to the same final
+DEF as R60, and the machine was shut down during its sign-off run S31; R62
+repeated it. R12 and R13 were run at 14 taps.
 
 2 Sign-off runs
 ===============
@@ -101,4 +133,19 @@ listed below with the layout each judged.
    S28   R38     SIGNOFF PASS, 30 checks passed and 4 not applicable, in
                  one ``make signoff`` from a fresh clone (record
                  clean_signoff)
+   S29   R41     partial (ir): static drop 8.49% on VDD and 7.98% on VSS
+                 failed, with no M6 straps over the elastic buffers
+                 (record global_route_overflow)
+   S30   R60     partial (slack, clocks, electrical, ir, routing): all
+                 passed, port skew 24.1 ps at SS (record
+                 global_route_overflow)
+   S31   R61     cut off by the machine's shutdown after 13 checks had
+                 passed; its reports were lost with the machine
+   S32   R62     SIGNOFF PASS, 28 checks passed and 6 not applicable, in
+                 one ``make signoff`` from a fresh clone (60 minutes from
+                 13:31, sign-off 40 of them); figures recorded (record
+                 clean_signoff)
+   S33   R62     SIGNOFF PASS at a release, 30 checks passed and 4 not
+                 applicable, mutants 26 of 30, every figure equal to the
+                 record of S32 (record clean_signoff)
    ====  ======  ===========================================================
