@@ -527,7 +527,9 @@ from 15:14 to 15:24 a CI pre-test ran beside it. It gave::
 The lock check compared the project's limits with the locked ones and
 passed, every figure equalled the record of S32 (18 of 18 items), the
 release faults, the power fault included, were all caught (7 of 7), and the
-mutant score was again 26 of 30 and 18 of 20, survivor 21 set aside.
+mutant score was again 26 of 30 and 18 of 20, survivor 21 set aside. The
+run's verdict lines and the items of its clocks, ir, slack and mutants
+checks are in ``runs/signoff_s33_excerpt.txt``.
 
 6.1 What to change next
 -----------------------
