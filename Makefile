@@ -18,6 +18,7 @@ PLACED_DEF = $(BUILD)/$(DESIGN)_placed.def
 FINAL_DEF  = $(BUILD)/$(DESIGN)_final.def
 FLOORPLAN_DEF_OUT = $(BUILD)/$(DESIGN)_floorplan.def
 
+include grades.mk
 include tools/tools.mk
 include tools/equivalence.mk
 include checks/checks.mk
@@ -54,10 +55,10 @@ all: views
 # Input stamps
 # ------------------------------------------------------------------------------
 
-# Each stage depends on a checksum of its own sources, and of its command
-# where that is set here, rather than on their dates, so that a fresh
-# checkout of unchanged files rebuilds nothing. A stamp is rewritten only when
-# its content changes.
+# Each stage depends on a checksum of its own sources, of its command where
+# that is set here, and of the sample period that the layout is built at,
+# rather than on their dates, so that a fresh checkout of unchanged files
+# rebuilds nothing. A stamp is rewritten only when its content changes.
 INPUTS_synth     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 COMMAND_synth    = $(SYNTHESIZE)
 INPUTS_floorplan = flow/config.mk flow/floorplan_setup.tcl flow/pins.tcl \
@@ -75,7 +76,7 @@ INPUTS_reports   = flow/report_placement.tcl flow/report_timing.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $(INPUTS_$*); echo '$(COMMAND_$*)'; } > $@.new
+	@{ md5sum $(INPUTS_$*); echo '$(COMMAND_$*)'; echo 'SAMPLE_PERIOD=$(SAMPLE_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -199,15 +200,18 @@ $(FINAL_DEF): $(RESULTS)/6_final.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, netlist, the SPEF and Liberty model of each corner, a stand-alone
-# SDC of each mode and corner with the block's timing from those views alone,
-# and the power report of each workload of the power check.
+# GDS, LEF, netlist, and the SPEF and Liberty model of each corner serve
+# every grade. Each grade has its own folder with a stand-alone SDC of each
+# mode and corner, the block's timing from those views alone, and the power
+# report of each workload of the power check at the grade's bench period.
 HANDOFF_MODES   = func scan_shift
 HANDOFF_CORNERS = ss ff
 HANDOFF_PAIRS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_SDCS    = $(foreach pair,$(HANDOFF_PAIRS),$(VIEWS)/$(DESIGN)_$(pair).sdc)
-HANDOFF_TIMING  = $(foreach pair,$(HANDOFF_PAIRS),$(VIEWS)/timing/$(pair).rpt $(VIEWS)/timing/$(pair)_flow.rpt)
-POWER_VIEWS     = $(foreach run,$(CHECK_POWER_RUNS),$(VIEWS)/$(DESIGN)_power_$(run).rpt)
+grade_views     = $(VIEWS)/grade_$(1)
+HANDOFF_SDCS    = $(foreach grade,$(GRADES),$(foreach pair,$(HANDOFF_PAIRS),$(call grade_views,$(grade))/$(DESIGN)_$(pair).sdc))
+HANDOFF_TIMING  = $(foreach grade,$(GRADES),$(foreach pair,$(HANDOFF_PAIRS),\
+                    $(call grade_views,$(grade))/timing/$(pair).rpt $(call grade_views,$(grade))/timing/$(pair)_flow.rpt))
+POWER_VIEWS     = $(foreach grade,$(GRADES),$(foreach run,$(CHECK_POWER_RUNS),$(call grade_views,$(grade))/$(DESIGN)_power_$(run).rpt))
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
              $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
@@ -228,8 +232,8 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(RESULTS)/6_final.odb $(STAMPS)/
 	  $(LAYOUT_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
 
 # The Liberty models are timed from the SDC without its driving cells, which
-# would otherwise be counted into every arc. Each corner is written in a
-# session of its own.
+# would otherwise be counted into every arc, at the layout's grade. Each
+# corner is written in a session of its own.
 $(VIEWS)/timing.sdc: $(STAMPS)/views.sum
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
@@ -240,45 +244,55 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb $(VIE
 	  $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
 
 # The flow's SDC sources the sign-off helper and branches on the sign-off
-# mode, so it is resolved here, mode by mode and corner by corner, into an SDC
-# that holds only literal commands. The timing of each is then read back in
-# plain OpenSTA from the views and the kit's Liberty alone.
+# mode, so it is resolved here, grade by grade, mode by mode and corner by
+# corner, into an SDC that holds only literal commands. The timing of each is
+# then read back in plain OpenSTA from the views and the kit's Liberty alone.
+# $(1) grade, $(2) mode, $(3) corner
 define handoff_rules
-$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(2).spef \
-                                  constraints/$(DESIGN)_$(1).sdc flow/handoff_sdc.tcl
-	DESIGN=$(DESIGN) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=constraints/$(DESIGN)_$(1).sdc \
-	  HANDOFF_OUT=$$@ VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
-	  VIEW_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(VIEW_LIBS_$(2))" \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$(1)_$(2).log 2>&1 \
-	  || (tail -20 $(VIEWS)/handoff_sdc_$(1)_$(2).log; rm -f $$@; exit 1)
-	grep "^handoff_sdc:" $(VIEWS)/handoff_sdc_$(1)_$(2).log || (tail -20 $(VIEWS)/handoff_sdc_$(1)_$(2).log; rm -f $$@; exit 1)
+$(call grade_views,$(1))/$(DESIGN)_$(2)_$(3).sdc: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(3).spef \
+                                  constraints/$(DESIGN)_$(2).sdc flow/handoff_sdc.tcl grades.mk
+	mkdir -p $$(@D)
+	SAMPLE_PERIOD=$(SAMPLE_PERIOD_$(1)) DESIGN=$(DESIGN) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_SOURCE=constraints/$(DESIGN)_$(2).sdc \
+	  HANDOFF_OUT=$$@ VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(3).spef \
+	  VIEW_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(VIEW_LIBS_$(3))" \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl > $$(@D)/handoff_sdc_$(2)_$(3).log 2>&1 \
+	  || (tail -20 $$(@D)/handoff_sdc_$(2)_$(3).log; rm -f $$@; exit 1)
+	grep "^handoff_sdc:" $$(@D)/handoff_sdc_$(2)_$(3).log || (tail -20 $$(@D)/handoff_sdc_$(2)_$(3).log; rm -f $$@; exit 1)
 
-$(VIEWS)/timing/$(1)_$(2).rpt: $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc flow/handoff_timing.tcl
-	mkdir -p $(VIEWS)/timing
-	DESIGN=$(DESIGN) TIMING_LABEL="$(1) $(2) hand-off" TIMING_SDC=$$< \
-	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef CORNER_LIBS="$(VIEW_LIBS_$(2))" \
+$(call grade_views,$(1))/timing/$(2)_$(3).rpt: $(call grade_views,$(1))/$(DESIGN)_$(2)_$(3).sdc flow/handoff_timing.tcl
+	mkdir -p $$(@D)
+	DESIGN=$(DESIGN) TIMING_LABEL="$(2) $(3) hand-off" TIMING_SDC=$$< \
+	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(3).spef CORNER_LIBS="$(VIEW_LIBS_$(3))" \
 	  sta -no_init -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
-	grep "^$(1) $(2) hand-off: setup" $$@.log || (tail -20 $$@.log; exit 1)
+	grep "^$(2) $(3) hand-off: setup" $$@.log || (tail -20 $$@.log; exit 1)
 	mv $$@.log $$@
 
 # The same views timed with the flow's SDC and the sign-off helper, against
 # which the hand-off SDC is compared
-$(VIEWS)/timing/$(1)_$(2)_flow.rpt: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(2).spef \
-                                    constraints/$(DESIGN)_$(1).sdc flow/handoff_timing.tcl
-	mkdir -p $(VIEWS)/timing
-	DESIGN=$(DESIGN) TIMING_LABEL="$(1) $(2) flow" TIMING_SDC=constraints/$(DESIGN)_$(1).sdc TIMING_FLOW_MODE=$(1) \
-	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef CORNER_LIBS="$(VIEW_LIBS_$(2))" \
+$(call grade_views,$(1))/timing/$(2)_$(3)_flow.rpt: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(3).spef \
+                                    constraints/$(DESIGN)_$(2).sdc flow/handoff_timing.tcl grades.mk
+	mkdir -p $$(@D)
+	SAMPLE_PERIOD=$(SAMPLE_PERIOD_$(1)) DESIGN=$(DESIGN) TIMING_LABEL="$(2) $(3) flow" \
+	  TIMING_SDC=constraints/$(DESIGN)_$(2).sdc TIMING_FLOW_MODE=$(2) \
+	  VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(3).spef CORNER_LIBS="$(VIEW_LIBS_$(3))" \
 	  VIEW_LEFS="$(LAYOUT_LEFS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
-	grep "^$(1) $(2) flow: setup" $$@.log || (tail -20 $$@.log; exit 1)
+	grep "^$(2) $(3) flow: setup" $$@.log || (tail -20 $$@.log; exit 1)
 	mv $$@.log $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_rules,$(grade),$(mode),$(corner))))))
 
-# Power of each workload, as the power check computed it at the typical corner
-$(VIEWS)/$(DESIGN)_power_%.rpt: $(CHECK_POWER_DIR)/%.result flow/power_views.tcl
-	mkdir -p $(VIEWS)
-	tclsh flow/power_views.tcl $(CHECK_POWER_DIR) $* $@
+# Power of each workload, as the power check computed it at the typical
+# corner and the grade's bench period. make signoff runs that check for every
+# grade before the views.
+define power_view_rules
+$(call grade_views,$(1))/$(DESIGN)_power_%.rpt: $(CHECK_BUILD)/power/$(1)/$(CHECK_STAGE)/%.result flow/power_views.tcl
+	mkdir -p $$(@D)
+	tclsh flow/power_views.tcl $(CHECK_BUILD)/power/$(1)/$(CHECK_STAGE) $$* $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call power_view_rules,$(grade))))
 
 # Pin table of the integration notes, committed with its generator
 pin-table: doc/pins.rst
@@ -338,8 +352,13 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 $(FLOORPLAN_DEF_OUT): $(RESULTS)/2_floorplan.odb
 	LAYOUT_IN=$< LAYOUT_OUT=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl
 
+# Early sign-off of the placed layout at every grade
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  signoff run $$config --early $(PLACED_DEF) || status=1; \
+	done; \
+	exit $$status
 
 checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF_OUT) FLOW_HOME=$(FLOW_HOME) \
@@ -357,6 +376,7 @@ checks: $(FLOORPLAN_DEF_OUT) $(PLACED_DEF)
 # (S27). The mutant analysis, which has a fixed CPU limit, left a survivor
 # undecided at eight jobs (S22, S24) and at six (S26), and decided it at four,
 # though its verdict has also varied between runs at one count.
+# Each grade's configuration is run in turn on the same layout.
 SIGNOFF_JOBS  = 4
 SIGNOFF_FLAGS =
 
@@ -364,7 +384,9 @@ signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) -k -j 4 own-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -393,7 +415,7 @@ FLOW_GATE_DIR = build/ci/flow_gate
 
 # Each step is a make call of its own, so that it sees the databases that the
 # step before it wrote. The first step that fails ends the run.
-CI_STEPS = ci-signoff $(CI_FLOW_TARGET) equivalence early checks flow-gate
+CI_STEPS = grade-files-check ci-signoff $(CI_FLOW_TARGET) equivalence early checks flow-gate
 
 ci:
 	@passed=0; \
@@ -413,7 +435,37 @@ ci:
 # ------------------------------------------------------------------------------
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS)
+	status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  signoff run $$config --only $(CI_SIGNOFF_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+# Every grade's design description is design.json with the grade's bench
+# period on the sample clock. make grade-files writes them, and grade-files
+# compares the committed ones with what it would write.
+grade_design = sed -e 's/"period_ns": $(BENCH_PERIOD_1450),/"period_ns": $(BENCH_PERIOD_$(1)),/' \
+                   -e 's/"target_ns": $(BENCH_PERIOD_1450)$$/"target_ns": $(call grade_target,$(1))/' design.json
+grade_target = $(shell echo $(SAMPLE_PERIOD_$(1)) | awk '{ printf "%.4f", $$1 / 1000 }')
+GRADE_FILES_DIR = build/grades
+
+.PHONY: grade-files grade-files-check
+grade-files:
+	$(foreach grade,$(filter-out 1450,$(GRADES)),$(call grade_design,$(grade)) > $(GRADE_DESIGN_$(grade));)
+
+grade-files-check:
+	@mkdir -p $(GRADE_FILES_DIR)
+	@status=0; \
+	$(foreach grade,$(filter-out 1450,$(GRADES)),\
+	  $(call grade_design,$(grade)) > $(GRADE_FILES_DIR)/$(notdir $(GRADE_DESIGN_$(grade))); \
+	  if [ $$(diff design.json $(GRADE_FILES_DIR)/$(notdir $(GRADE_DESIGN_$(grade))) | grep -c '^>') -ne 2 ]; then \
+	    echo "FAIL  grade_files  $(GRADE_DESIGN_$(grade)): the sample clock's period and target were not both replaced"; status=1; \
+	  elif ! cmp -s $(GRADE_FILES_DIR)/$(notdir $(GRADE_DESIGN_$(grade))) $(GRADE_DESIGN_$(grade)); then \
+	    echo "FAIL  grade_files  $(GRADE_DESIGN_$(grade)) differs from design.json with the grade's sample clock (make grade-files)"; status=1; \
+	  else \
+	    echo "PASS  grade_files  $(GRADE_DESIGN_$(grade)) is design.json with a sample period of $(BENCH_PERIOD_$(grade)) ns"; \
+	  fi;) \
+	exit $$status
 
 # Unconstrained endpoints, placement, supply nets, routing and slack of the
 # last stage reached, against signoff/pending

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/checks.mk
+include grades.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -96,10 +97,10 @@ $(CHECK_STITCH_LOG): $(CHECK_FLOW_LOGS)/3_1_place_gp_skip_io.log
 	cp $< $@
 
 .PHONY: own-checks check-vt-mix check-gating check-gating-synth check-gating-layout \
-        check-power check-power-ratios check-loop-latency check-reset-known check-reset-known-rtl \
+        check-power check-power-ratios check-power-grades check-loop-latency check-reset-known check-reset-known-rtl \
         check-reset-known-synth check-scan-shift
 
-own-checks: check-vt-mix check-gating check-power check-loop-latency check-reset-known check-scan-shift
+own-checks: check-vt-mix check-gating check-power-grades check-loop-latency check-reset-known check-scan-shift
 
 # ------------------------------------------------------------------------------
 # Vt mix
@@ -137,10 +138,14 @@ check-gating-layout: $(CHECK_LAYOUT).v
 # ------------------------------------------------------------------------------
 
 # Each run is first simulated on the RTL to find its window, then on the
-# netlist with its activity recorded over that window only.
+# netlist with its activity recorded over that window only. The bench runs at
+# the sample period of one speed grade (CHECK_GRADE), and each grade has a
+# folder of its own.
+CHECK_GRADE         ?= $(LAYOUT_GRADE)
+CHECK_BENCH_PERIOD   = $(BENCH_PERIOD_$(CHECK_GRADE))
 CHECK_POWER_NETLIST ?= $(CHECK_LAYOUT).v
 CHECK_POWER_SPEF    ?= $(CHECK_LAYOUT_SPEF)
-CHECK_POWER_DIR     ?= $(CHECK_BUILD)/power/$(basename $(notdir $(CHECK_POWER_NETLIST)))
+CHECK_POWER_DIR     ?= $(CHECK_BUILD)/power/$(CHECK_GRADE)/$(basename $(notdir $(CHECK_POWER_NETLIST)))
 CHECK_POWER_RUNS     = workload idle reader_a reader_b
 
 # The windows and activity files are kept, so that a changed power script
@@ -150,7 +155,8 @@ CHECK_POWER_RUNS     = workload idle reader_a reader_b
 $(CHECK_POWER_DIR)/window_%.log: $(CHECK_RTL) $(CHECK_BENCH) checks/power_window.sv
 	mkdir -p $(@D)
 	$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE)model $(CHECK_RTL) $(CHECK_SIM_MODELS) $(CHECK_BENCH) \
-	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* > $@ 2>&1 || true
+	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* +period_ns=$(CHECK_BENCH_PERIOD) \
+	  > $@ 2>&1 || true
 
 $(CHECK_POWER_DIR)/%.saif $(CHECK_POWER_DIR)/gate_%.log: $(CHECK_POWER_DIR)/window_%.log \
                                                          $(CHECK_POWER_NETLIST) $(CHECK_CELL_MODELS)
@@ -159,13 +165,14 @@ $(CHECK_POWER_DIR)/%.saif $(CHECK_POWER_DIR)/gate_%.log: $(CHECK_POWER_DIR)/wind
 	$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_RANDOM_DUT) \
 	  $(call SIM_ACTIVITY,$(@D)/$*.saif,$$start) $(SIM_INCLUDE)model \
 	  $(CHECK_CELL_MODELS) $(CHECK_SIM_MODELS) $(CHECK_POWER_NETLIST) $(CHECK_BENCH) \
-	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* > $(@D)/gate_$*.log 2>&1 || true
+	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* +period_ns=$(CHECK_BENCH_PERIOD) \
+	  > $(@D)/gate_$*.log 2>&1 || true
 
 # $(1) run, $(2) activity file, $(3) result file
 power_report = POWER_WORKLOAD=$(1) POWER_NETLIST=$(CHECK_POWER_NETLIST) POWER_TOP=$(CHECK_TOP) \
   POWER_ACTIVITY=$(2) POWER_SCOPE=tb/dut POWER_SPEF="$(CHECK_POWER_SPEF)" \
   POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(CHECK_TYPICAL_LIBS)" POWER_CORNER=$(CHECK_POWER_CORNER) \
-  POWER_SDC=constraints/maggiore_tr_func.sdc POWER_RESULT=$(3) \
+  POWER_SDC=constraints/maggiore_tr_func.sdc SAMPLE_PERIOD=$(SAMPLE_PERIOD_$(CHECK_GRADE)) POWER_RESULT=$(3) \
   $(CHECK_TIMEOUT) $(CHECK_OPENROAD) checks/power_report.tcl > $(basename $(3)).power.log 2>&1 \
   || { grep "^FAIL" $(basename $(3)).power.log || echo "FAIL  power_ratios  power of $(1) failed (log $(basename $(3)).power.log)"; exit 1; }
 
@@ -174,6 +181,7 @@ $(CHECK_POWER_DIR)/%.result: $(CHECK_POWER_DIR)/%.saif $(CHECK_POWER_SPEF) check
 
 # check-power-ratios judges a power folder as it stands.
 check_power_ratios = tclsh checks/power_ratios.tcl $(CHECK_POWER_DIR) $(CHECK_IDLE_MAX_PCT) $(CHECK_SINGLE_MAX_PCT) \
+  $(CHECK_BENCH_PERIOD) \
   > $(CHECK_POWER_DIR)/ratios.log 2>&1; \
   $(VERDICT) power_ratios $(CHECK_POWER_DIR)/ratios.log $$? $(CHECK_RECORD)
 
@@ -182,6 +190,14 @@ check-power: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER_DIR)/$(run).result)
 
 check-power-ratios:
 	@$(check_power_ratios)
+
+# The power ratios at the bench period of every grade
+check-power-grades:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -f checks/checks.mk CHECK_GRADE=$$grade check-power || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Loop latency, on the RTL of timing_recovery

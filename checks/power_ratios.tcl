@@ -2,12 +2,12 @@
 # power_ratios.tcl  Idle and single-reader power against full load
 # ==============================================================================
 
-# Usage: tclsh power_ratios.tcl FOLDER IDLE_MAX_PCT SINGLE_MAX_PCT
+# Usage: tclsh power_ratios.tcl FOLDER IDLE_MAX_PCT SINGLE_MAX_PCT BENCH_PERIOD_NS
 #
 # FOLDER holds, for each run, the window of the RTL run (window_RUN.log), the
 # log of the netlist run (gate_RUN.log) and its power (RUN.result).
 
-lassign $argv folder idle_limit single_limit
+lassign $argv folder idle_limit single_limit bench_period
 
 set runs {workload idle reader_a reader_b}
 set problems {}
@@ -15,6 +15,10 @@ set problems {}
 proc fail {message} {
   puts "FAIL  power_ratios  $message"
   exit 1
+}
+
+if {![string is double -strict $bench_period]} {
+  fail "no bench period given"
 }
 
 proc read_file {path} {
@@ -45,6 +49,12 @@ foreach run $runs {
   }
   if {![regexp "WINDOW $run end_ps (\\d+) failures (\\d+)" $gate -> gate_end failures]} {
     fail "the netlist run $run did not reach the end of its window"
+  }
+  if {![regexp "WINDOW $run period_ps (\\S+)" $gate -> gate_period]} {
+    fail "the netlist run $run gives no sample period"
+  }
+  if {abs($gate_period - 1000.0 * $bench_period) > 0.5} {
+    lappend problems "$run ran at a sample period of $gate_period ps, not [expr {1000.0 * $bench_period}] ps"
   }
   if {$gate_start != $rtl_start} {
     lappend problems "$run window starts at $gate_start ps on the netlist and $rtl_start ps on the RTL"
@@ -88,8 +98,8 @@ foreach {name share} [list A $reader_a B $reader_b] {
   }
 }
 
-set figure [format "idle %.1f%% (limit %s%%), reader A %.1f%% and reader B %.1f%% (limit %s%%) of %.3f mW full load at %s, parasitics %s" \
-              $idle $idle_limit $reader_a $reader_b $single_limit $full $corner $parasitics]
+set figure [format "idle %.1f%% (limit %s%%), reader A %.1f%% and reader B %.1f%% (limit %s%%) of %.3f mW full load at %s, sample period %.1f ps, parasitics %s" \
+              $idle $idle_limit $reader_a $reader_b $single_limit $full $corner [expr {1000.0 * $bench_period}] $parasitics]
 if {[llength $problems] == 0} {
   puts "PASS  power_ratios  $figure"
 } else {

@@ -18,6 +18,8 @@ module power_window;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     streaming = (test != "idle");
+    #1;
+    $display("WINDOW %s period_ps %.1f", test, tb.sample_period * 1000.0);
   end
 
   // ----------------------------------------------------------------------------

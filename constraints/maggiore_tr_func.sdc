@@ -13,7 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Clocks
 # ------------------------------------------------------------------------------
 
-set sample_period 689.6
+# The sample period is the speed grade's, 689.6 ps at 1450 and 666.6 ps at
+# 1500. Every clk_sample budget below is a share of it.
+if {![info exists ::env(SAMPLE_PERIOD)]} {
+  error "SAMPLE_PERIOD, the speed grade's sample period in ps, is not set"
+}
+set sample_period $::env(SAMPLE_PERIOD)
 set reg_period    4000.0
 
 create_clock -name clk_sample -period $sample_period [get_ports clk_sample]

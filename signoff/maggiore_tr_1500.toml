@@ -1,0 +1,23 @@
+# ==============================================================================
+# maggiore_tr_1500.toml  Sign-off configuration of maggiore_tr, grade 1500
+# ==============================================================================
+
+# The layout, the design and every setting but the limits, the design
+# description and the mission mode's sample period are those of
+# signoff/maggiore_tr.common.toml, which each grade's configuration includes.
+include = ["signoff/maggiore_tr_1500.limits.toml", "signoff/maggiore_tr.common.toml"]
+design  = "design_1500.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The mission-mode constraints take the grade's sample period in ps.
+[[mode]]
+name = "func"
+sdc  = ["constraints/maggiore_tr_func.sdc"]
+vars = { SAMPLE_PERIOD = "666.6" }
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/maggiore_tr_scan_shift.sdc"]
