@@ -62,7 +62,7 @@ all: views
 INPUTS_synth     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 COMMAND_synth    = $(SYNTHESIZE)
 INPUTS_floorplan = flow/config.mk flow/floorplan_setup.tcl flow/pins.tcl \
-                   flow/floorplan.tcl flow/rows.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+                   flow/floorplan.tcl flow/rows.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 INPUTS_place     = flow/scan_stitch.tcl
 INPUTS_cts       = flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC)
 INPUTS_route     = flow/global_route.tcl

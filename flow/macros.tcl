@@ -127,3 +127,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+
+# ------------------------------------------------------------------------------
+# Placement region of reader B's timing recovery
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] regions.tcl]
