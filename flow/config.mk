@@ -133,6 +133,14 @@ export SRAM_CLOCK_LEAD = 40
 # are moved up the tree towards the mean arrival.
 export PORT_CLOCK_BOUND = 10
 
+# Lane gates whose registers come more than this many ps after the median
+# of their unit's lanes at the slow corner are fed from higher in the tree.
+export LANE_CLOCK_BOUND = 15
+
+# The equalizer history's clock gates are fed from higher in the tree, aimed
+# this many ps ahead of the tree's own arrival at the slow corner.
+export HISTORY_CLOCK_LEAD = 12
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

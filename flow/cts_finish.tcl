@@ -251,6 +251,230 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock gates fed from higher in the tree
+# ------------------------------------------------------------------------------
+
+# Nets above a clock pin's own, up to the first cell that is not a tree
+# buffer or inverter, each after an even number of inverters
+proc nets_above {net} {
+  set candidates {}
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![is_tree_cell $driver]} break
+    if {[string match *INV* [[$driver getMaster] getName]]} { incr inverted }
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
+    }
+    if {$input eq ""} break
+    set net $input
+    if {$inverted % 2 == 0} { lappend candidates $net }
+  }
+  return $candidates
+}
+
+# Hangs a clock gate on the net above its own that brings its clock pin
+# nearest the aim at the slow corner and earlier than before, either directly
+# or through a buffer of its own beside it. A level of the tree is 20 to 25 ps
+# at the slow corner, and the buffer takes back most of a level, so the two
+# give steps of a few ps and of a level. Returns the new arrival, or nothing
+# where no net brings the gate earlier, and the gate then stays as it was.
+proc feed_from_above {gate aim tag} {
+  set block     [ord::get_db_block]
+  set clock_pin [$gate findITerm CLK]
+  set own_net   [$clock_pin getNet]
+  set pin       [get_pins [$gate getName]/CLK]
+  set before    [clock_arrival $pin slow]
+  set candidates [nets_above $own_net]
+  if {$before eq "" || ![llength $candidates]} { return "" }
+
+  lassign [$gate getLocation] gate_x gate_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${tag}_buffer]
+  set output [odb::dbNet_create $block $tag]
+  $output setSigType CLOCK
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+  set buffer_input [$buffer findITerm A]
+
+  set best [list [expr {abs($before - $aim)}] "" $before ""]
+  foreach net $candidates {
+    foreach way {buffer direct} {
+      if {$way eq "buffer"} {
+        $buffer_input connect $net
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $net
+      }
+      estimate_parasitics -placement
+      set trial [clock_arrival $pin slow]
+      if {$way eq "buffer"} {
+        $buffer_input disconnect
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $output
+      }
+      if {$trial ne "" && $trial < $before && abs($trial - $aim) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $aim)}] $net $trial $way]
+      }
+    }
+  }
+
+  lassign $best miss net arrival way
+  if {$way ne "buffer"} {
+    $clock_pin disconnect
+    $clock_pin connect [expr {$way eq "direct" ? $net : $own_net}]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  } else {
+    $buffer_input connect $net
+  }
+  if {$way eq ""} { return "" }
+  return $arrival
+}
+
+proc sorted_by_name {insts} {
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts
+}
+
+# Register clock pins below a gate, through tree buffers and inverters
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[is_tree_cell $inst]} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [clock_arrival [get_pins $name] slow]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  expr {$total / $count}
+}
+
+# The clock gate whose output drives a gate's clock pin through tree cells
+proc gate_above {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
+    if {![is_tree_cell $driver]} { return "" }
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
+    }
+    if {$input eq ""} { return "" }
+    set net $input
+  }
+  return ""
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} { lappend clock_gates $inst }
+}
+
+# ------------------------------------------------------------------------------
+# Lane gates late against their unit
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the subtrees of the lane gates below a unit gate
+# coarsely, and some lanes of a unit come 30 to 60 ps after the rest at the
+# slow corner. Each lane gate whose registers' mean arrival is more than
+# LANE_CLOCK_BOUND ps after the median of its unit's lanes is fed from higher
+# in the tree, aimed at that median.
+set lane_bound $::env(LANE_CLOCK_BOUND)
+set units {}
+foreach gate [sorted_by_name $clock_gates] {
+  set unit_gate [gate_above $gate]
+  if {$unit_gate eq ""} continue
+  set mean [mean_arrival [gate_registers $gate]]
+  if {$mean eq ""} continue
+  dict lappend units [$unit_gate getName] [list $gate $mean]
+}
+
+set balanced 0
+dict for {unit_name lanes} $units {
+  set means [lsort -real [lmap lane $lanes {lindex $lane 1}]]
+  set median [lindex $means [expr {[llength $means] / 2}]]
+  foreach lane $lanes {
+    lassign $lane gate mean
+    if {$mean - $median <= $lane_bound} continue
+    set pin   [get_pins [$gate getName]/CLK]
+    set start [clock_arrival $pin slow]
+    set after [feed_from_above $gate [expr {$start - ($mean - $median)}] lane_clock_$balanced]
+    if {$after eq ""} continue
+    puts [format "Clock plan: %s under %s, registers %.1f ps against a median of %.1f, gate %.1f to %.1f ps at slow" \
+      [$gate getName] $unit_name $mean $median $start $after]
+    incr balanced
+  }
+}
+puts [format "Clock plan: %d lane gates fed from higher in the tree, bound %s ps" $balanced $lane_bound]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Equalizer history ahead of the group adders
+# ------------------------------------------------------------------------------
+
+# In each equalizer half the paths from the history registers into the group
+# adders are the longest, while the history's own inputs arrive with over
+# 100 ps to spare. Each of the history's clock gates is therefore fed from
+# higher in the tree, aimed HISTORY_CLOCK_LEAD ps ahead of where it was at the
+# slow corner. The hold of the group adders that this costs is repaired below.
+set history_lead $::env(HISTORY_CLOCK_LEAD)
+set history_gates {}
+foreach gate $clock_gates {
+  if {[string match u_equalizer.u_half_?.u_history.g_gate*u_clock_gate.u_cell [$gate getName]]} {
+    lappend history_gates $gate
+  }
+}
+
+set moved 0
+foreach gate [sorted_by_name $history_gates] {
+  set start [clock_arrival [get_pins [$gate getName]/CLK] slow]
+  if {$start eq ""} continue
+  set after [feed_from_above $gate [expr {$start - $history_lead}] history_clock_$moved]
+  if {$after eq ""} continue
+  puts [format "Clock plan: %s %.1f to %.1f ps at slow" [$gate getName] $start $after]
+  incr moved
+}
+puts [format "Clock plan: %d of %d history gates fed from higher in the tree, aim %s ps earlier" \
+  $moved [llength $history_gates] $history_lead]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
