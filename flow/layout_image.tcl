@@ -21,4 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Reader B's timing recovery, which a placement region holds in the south
+# arm, is highlighted.
+select -type Inst -name "u_tr_b.*" -highlight 1
+
 save_image -width 1200 $::env(IMAGE)
