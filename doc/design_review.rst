@@ -13,7 +13,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it, each given only the requirements and the plan. Each finding below is a
 case that was worked through the plan and shown to fail. A second set of
 cases (13 to 16) was found later by reading the plan and the requirements,
-and case 17 is a later change of the plan. The plan was corrected as the
+and case 17 is a later change of the plan. Cases 18 to 20 come from a review
+of the plan for speed grade 1500, by one reviewer who was given the
+requirements, the plan with that grade's section, both grades' limits and
+the work order, and who worked the budgets at 666.6 ps. The plan was corrected as the
 fix column says, and each finding names the testbench run or flow run that
 covers it.
 
@@ -161,3 +164,38 @@ and its cover. Bench runs are named by their ``+test`` argument.
        bits stay as they were.
      - bench ``offset`` and ``slip``, whose ``STATUS`` reads are compared
        with the model
+   * - 18
+     - At grade 1500 the worst path of release 1.1 (+12.5 ps in reader B's
+       interpolator lane at 689.6 ps) misses by about 10 ps. Splitting its
+       stage would use the eighth cycle of the timing loop, but the model
+       closes the loop in exactly 7 cycles, so det_data would no longer
+       match the model and the bench would fail.
+     - high
+     - The loop stays at 7 cycles and det_data at its cycle. RTL work may
+       only move logic between the registers that exist, and the margin
+       comes from the layout (section 11 of the specification).
+     - the bench, unchanged, at both grades, and the loop-latency check
+   * - 19
+     - The bench takes its period from the design description's first
+       clock, so grade 1500's power, IR drop and power ratios would come
+       from activity at 689.6 ps, 3.4% slow. At exactly 666.6 ps the half
+       period rounds to 333 ps, and the register clock, which starts
+       1.371 ns later, meets the sample clock's edges about sixty times in
+       40 us.
+     - medium
+     - Grade 1500 has its own design description with a sample period of
+       0.6672 ns (668 ps as simulated, 0.2% slow), whose edges miss the
+       register clock's. Its power check and hand-off power reports run the
+       bench at that period.
+     - power and IR items of grade 1500's sign-off, and the power check at
+       667.2 ps
+   * - 20
+     - The paths from the equalizer history into the group adders, +17.7 to
+       +19.2 ps in release 1.1, miss by 4 to 5 ps at 666.6 ps. The rework
+       of the clock gates and reader B's region do not reach them, and a
+       pipeline stage would move det_data.
+     - medium
+     - The history's clock gates are hung earlier on the tree, since the
+       history's own inputs have over 100 ps of slack. Sizing and SLVT
+       within the cap remain open to the repair.
+     - grade 1500's setup slack and its five worst setup paths
