@@ -64,9 +64,36 @@ lassign [dict get $settings NOTCH_AREA] notch_left notch_bottom notch_right notc
 
 set passed 0
 set failed 0
+# A target whose name is the key of a row in signoff/pending, a listed miss
+# of the project's own, is reported as pending where it fails and does not
+# fail the check. A listed target that passes fails, because its row must
+# then be removed.
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set file [open $root/signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set key [lindex [split $line] 0]
+    if {[string first : $key] < 0} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+set listed 0
+
 proc verdict {ok name detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed pending listed
+  if {$name in $pending} {
+    if {$ok} {
+      incr failed
+      puts "FAIL  $name  $detail, but signoff/pending lists it as a miss"
+    } else {
+      incr listed
+      puts "PENDING  $name  $detail (listed in signoff/pending)"
+    }
+  } elseif {$ok} {
     incr passed
     puts "PASS  $name  $detail"
   } else {
@@ -542,5 +569,5 @@ foreach inst $cells {
 verdict [expr {$unenabled == 0 && $plain == 0 && [llength $scan_flops] > 0}] scan_swap \
   "[llength $scan_flops] scan flops, $unenabled without scan_en, $plain plain flops left"
 
-puts "floorplan_targets ($stage): $passed passed, $failed failed"
+puts "floorplan_targets ($stage): $passed passed, $failed failed, $listed pending"
 exit [expr {$failed > 0}]
