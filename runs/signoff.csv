@@ -2,16 +2,16 @@ name,figure,value
 maggiore_tr,bench_full_load_from_ns,13437.4
 maggiore_tr,bench_full_load_to_ns,21717.4
 maggiore_tr,bench_out_samples_per_cycle,1.9612
-maggiore_tr,cell_area_um2,7607.33
+maggiore_tr,cell_area_um2,7964.14
 maggiore_tr,core_area_um2,23189.2
 maggiore_tr,die_area_um2,23851.7
 maggiore_tr,excepted_endpoints,340
 maggiore_tr,exceptions,19
-maggiore_tr,hold_slack_ns,0.007324
+maggiore_tr,hold_slack_ns,0.009216
 maggiore_tr,max_delays_ns,3.0344
 maggiore_tr,period_ns,0.6896
-maggiore_tr,power_mw,99.8005
-maggiore_tr,setup_slack_ns,0.012476
-maggiore_tr,synth_cells,45570
+maggiore_tr,power_mw,103.577
+maggiore_tr,setup_slack_ns,0.042726
+maggiore_tr,synth_cells,47649
 maggiore_tr,timed_endpoints,27426
-maggiore_tr,wire_length_um,412644
+maggiore_tr,wire_length_um,415387
