@@ -191,8 +191,11 @@ check-power: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER_DIR)/$(run).result)
 check-power-ratios:
 	@$(check_power_ratios)
 
-# The power ratios at the bench period of every grade
-check-power-grades:
+# The power ratios at the bench period of every grade. The layout copy and
+# the cell models are made here first, since a make of each grade would
+# otherwise write them at the same time as the other checks of a parallel
+# make (a crash in R72).
+check-power-grades: $(CHECK_POWER_NETLIST) $(CHECK_POWER_SPEF) $(CHECK_CELL_MODELS)
 	@status=0; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory -f checks/checks.mk CHECK_GRADE=$$grade check-power || status=1; \
