@@ -79,6 +79,24 @@ stage does not give. Area is standard-cell area from the stage's database.
    R60   final         R59, band on the notch top            +12.5      0          +7.3      0 tr      0      \-        S30, R39-R62
    R61   final         clean rebuild with R60, cut off       \-         \-         \-        0 tr      0      62.5      R39-R62
    R62   final         clean rebuild with R60                +12.5      0          +7.3      0 tr      0      62.5      S32, R39-R62
+   R63   final         release scripts at 666.6 ps           +11.4      0          +9.3      5 tr      0      \-        grade_1500
+   R64   final         R63, fence for reader B               +9.4       0          +8.1      1 tr      0      \-        grade_1500
+   R65   global route  R64, history gates a level up         \-         \-         \-        1 tr      \-     \-        grade_1500
+   R66   final         R65, tree skew bound 50 ps            +6.5       0          +8.3      0 tr      0      \-        grade_1500
+   R67   final         R65, tree skew bound 30 ps            +3.9       0          +9.2      0 tr      0      \-        grade_1500
+   R68   final         R64, history gates on buffers         +4.9       0          +9.1      0 tr      0      \-        grade_1500
+   R69   final         R68, lane gates balanced              +12.3      0          +8.7      0 tr      0      \-        grade_1500
+   R70   global route  R69, scan flops resizable             \-         \-         \-        0 tr      \-     \-        grade_1500
+   R71   final         R69, gates direct or on buffers       +14.2      0          +9.3      0 tr      0      \-        grade_1500
+   R72   final         clean rebuild with R71                +14.2      0          +9.3      0 tr      0      63.5      S34, S35, grade_1500
+   R73   placement     R71, fence top at 54 um               \-         \-         \-        \-        \-     \-        grade_1500
+   R74   placement     R71, fence top at 58 um               \-         \-         \-        \-        \-     \-        grade_1500
+   R75   final         R71, fence top at 51 um               +13.9      0          +8.0      5 tr      0      \-        grade_1500
+   R76   final         R71, fence top at 48 um               -5.1       \-         +2.1      0 tr      0      \-        grade_1500
+   R77   final         R71, output stage fenced              -23.6      \-         +0.5      5 tr      0      \-        grade_1500
+   R78   placement     R77, fence top at 58 um               \-         \-         \-        \-        \-     \-        grade_1500
+   R79   final         R77, reader B's loop fenced alone     +4.2       0          +3.1      3 tr      0      \-        grade_1500
+   R80   final         reader B's loop fenced alone          +6.1       0          +4.3      4 tr      0      \-        grade_1500
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -97,12 +115,19 @@ of the repair at global route; of R41, R52 and R56 to R59 the routed
 repair's own extraction (setup) and the port-skew stage's (hold); of R60
 and R62 sign-off's (S30, S32). R61 ran ``make signoff`` to the same final
 DEF as R60, and the machine was shut down during its sign-off run S31; R62
-repeated it. R12 and R13 were run at 14 taps.
+repeated it. R12 and R13 were run at 14 taps. Runs R63 to R72 are built
+at the 666.6 ps sample period of speed grade 1500. Their slack is the
+flow's own extraction of the final database (``make timing``), at 666.6
+ps, and their overflow is after the repair (the first pass is given in the
+record). R72 is R71 built again by ``make signoff`` in a fresh clone, with
+the same final DEF. R73 to R80 tried to bring the west arm under 70% after
+placement; R73, R74 and R78 were judged at placement only.
 
 2 Sign-off runs
 ===============
 
-The whole sign-off runs (``signoff run signoff/maggiore_tr.toml``) are
+The whole sign-off runs (``signoff run signoff/maggiore_tr.toml``, and
+from S34 on also ``signoff/maggiore_tr_1500.toml`` for grade 1500) are
 listed below with the layout each judged.
 
 .. table:: Sign-off runs
@@ -148,4 +173,23 @@ listed below with the layout each judged.
    S33   R62     SIGNOFF PASS at a release, 30 checks passed and 4 not
                  applicable, mutants 26 of 30, every figure equal to the
                  record of S32 (record clean_signoff)
+   S34   R72     grade 1450: 28 checks passed, faults failed (the pin
+                 check's fault needs the floorplan check to pass on a
+                 clean copy, which the west arm's share failed); figures
+                 recorded (record grade_1500)
+   S35   R72     grade 1500: as S34, figures recorded (record grade_1500)
+   S36   R72     grade 1450 release, from a clone of ``0db876b``: SIGNOFF
+                 PASS, 30 checks passed and 4 not applicable, faults 7 of
+                 7, mutants 26 of 30, 18 of 18 figures equal to the record
+                 of S34, 19:30 to 20:42 (record grade_1500)
+   S37   R81     grade 1450 in ``make signoff``: SIGNOFF PASS, 29 checks
+                 passed and 5 not applicable; figures equal to S34's
+                 (record grade_1500)
+   S38   R81     grade 1500 in ``make signoff``: SIGNOFF PASS, 29 checks
+                 passed and 5 not applicable; figures equal to S35's
+                 (record grade_1500)
+   S39   R72     grade 1500 release, from a clone of ``13765b7``: SIGNOFF
+                 PASS, 30 checks passed and 4 not applicable, faults 7 of
+                 7, mutants 26 of 30, 18 of 18 figures equal to the record
+                 of S35, 20:09 to 21:07 (record grade_1500)
    ====  ======  ===========================================================
