@@ -9,21 +9,27 @@ Maggiore-TR integration
 1 Macro
 =======
 
-Maggiore-TR is delivered as one hard macro, ``maggiore_tr``, in ASAP7. Its
+Maggiore-TR is delivered as one hard macro, ``maggiore_tr``, in ASAP7, in
+two speed grades on one layout: grade 1450 with clk_sample at 689.6 ps and
+grade 1500 at 666.6 ps. Its
 outline is an L: a 154.44 um square box less a 69.12 um square notch at the
 south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R62 and its sign-off run S32 unless it
-names another run. The release run S33 signed R62 off with the same
-figures, and the project's own checks all passed on it.
+these notes is from layout run R81, built by ``make signoff`` at 666.6 ps,
+and its sign-off runs, S37 at grade 1450 and S38 at grade 1500, unless it
+names another run.
 
 2 Views
 =======
 
 ``make views`` builds the hand-off views into ``build/flow/views/`` from the
-final database. They are listed below.
+final database. One layout serves both speed grades, 1450 (clk_sample at
+689.6 ps) and 1500 (666.6 ps), so the layout, abstract, netlist, parasitics
+and timing models are common, and each grade has a folder of its own,
+``grade_1450/`` and ``grade_1500/``, with its constraints and power
+reports. They are listed below.
 
 .. table:: Hand-off views
 
@@ -38,12 +44,19 @@ final database. They are listed below.
    maggiore_tr_ff.lib                  timing model at FF, minimum RC
    maggiore_tr_ss.spef                 parasitics, maximum RC
    maggiore_tr_ff.spef                 parasitics, minimum RC
-   maggiore_tr_func_ss.sdc             mission-mode constraints at SS
-   maggiore_tr_func_ff.sdc             mission-mode constraints at FF
-   maggiore_tr_scan_shift_ss.sdc       scan-shift constraints at SS
-   maggiore_tr_scan_shift_ff.sdc       scan-shift constraints at FF
-   maggiore_tr_power_RUN.rpt           power of each workload of section 5
+   maggiore_tr_func_ss.sdc             mission-mode constraints at SS, in each
+                                       grade's folder
+   maggiore_tr_func_ff.sdc             mission-mode constraints at FF, likewise
+   maggiore_tr_scan_shift_ss.sdc       scan-shift constraints at SS, likewise
+   maggiore_tr_scan_shift_ff.sdc       scan-shift constraints at FF, likewise
+   maggiore_tr_power_RUN.rpt           power of each workload of section 5, at
+                                       the grade's bench period, likewise
    ==================================  ===========================================
+
+The timing models are written from the mission-mode constraints at 666.6 ps.
+Their arcs, clock to output and setup and hold at the inputs, do not depend
+on the period: the SS model of R71 written at 689.6 ps is the same file,
+byte for byte, as the one written at 666.6 ps. They serve both grades.
 
 Each SDC holds literal commands only and sources nothing, so it reads in any
 static-timing session with the netlist, the SPEF of its corner, the kit's
@@ -89,9 +102,9 @@ BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load.
    ======================  ===========  ========================  =============
    Ports                   Mode         Budget                    Of
    ======================  ===========  ========================  =============
-   adc_a_data, adc_b_data  func         input 35%                 689.6 ps
-   det_data, det_valid     func         output 45%                689.6 ps
-   fmt_*                   func         input 50%                 689.6 ps
+   adc_a_data, adc_b_data  func         input 35%                 sample period
+   det_data, det_valid     func         output 45%                sample period
+   fmt_*                   func         input 50%                 sample period
    reg_*                   func         input and output 50%      4.0 ns
    scan_*, test_mode       func         50%                       the port's
                                                                   clock
@@ -100,25 +113,43 @@ BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load.
 
 The hand-off SDCs give each budget relative to the clock edge at the port,
 with the mean arrival of that corner added to an input delay and taken off
-an output delay. The mean arrivals are listed below.
+an output delay. The mean arrivals do not depend on the grade and are
+listed below, and each grade's SDC applies its own period to the budgets.
 
-.. table:: Mean clock arrival at the registers, run R62 (ps)
+.. table:: Mean clock arrival at the registers, run R81 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      245.488     148.764
-   func        FF      140.718     87.712
-   scan_shift  SS      240.780     148.244
-   scan_shift  FF      137.965     85.826
+   func        SS      267.011     157.728
+   func        FF      150.963     92.098
+   scan_shift  SS      263.018     160.340
+   scan_shift  FF      149.134     89.024
    ==========  ======  ==========  ==========
 
+Each stand-alone SDC, read back in plain OpenSTA with only the views'
+netlist and SPEF and the kit's Liberty of its corner, gives the worst slacks
+below (ps). The unconstrained endpoints of scan shift lie behind the clock
+gates, whose test enable holds at 1 in shift and through which OpenSTA
+passes no clock edge. Sign-off times them, and its scan-shift items pass.
+
+.. table:: Hand-off SDCs of R81, worst setup and hold slack (ps)
+
+   ==========  ======  ===============  ===============  =============
+   Mode        Corner  Grade 1450       Grade 1500       Unconstrained
+   ==========  ======  ===============  ===============  =============
+   func        SS      37.5 / 17.6      14.5 / 17.6      0
+   func        FF      191.0 / 9.3      179.5 / 9.3      0
+   scan_shift  SS      342.6 / 24.8     342.6 / 24.8     11,462
+   scan_shift  FF      343.5 / 12.0     343.5 / 12.0     11,462
+   ==========  ======  ===============  ===============  =============
+
 Every port register is clocked within 5% of its clock's period of the mean
-(34.48 ps for clk_sample), as the budgets assume, and each scan chain ends
-on a register that is on a mission port path already (section 8). Sign-off
-reads a port skew of 24.1 ps at SS, 14.5 ps at TT and 11.9 ps at FF for
-clk_sample, with none of its 64 port registers over, and at most 1.7 ps for
-clk_reg (S32).
+(33.33 ps for clk_sample at grade 1500, 34.48 ps at grade 1450), as the
+budgets assume, and each scan chain ends on a register that is on a mission
+port path already (section 8). Sign-off reads a port skew of 24.1 ps at SS,
+21.9 ps at TT and 20.4 ps at FF for clk_sample, with none of its 64 port
+registers over, and at most 3.6 ps for clk_reg (S37, S38).
 
 The two clocks are asynchronous to each other, and every path between them
 passes a synchronizer in the macro. ``scan_en`` and ``test_mode`` are held
@@ -135,46 +166,55 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R62 (mW)
+.. table:: Power of the workloads at TT, run R81 (mW)
 
-   ==========================  ===========  ==========  =============  =======  ==============  ===========
-   Workload                    Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
-   ==========================  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     8,280        14.78       23.45          5.63     43.85           40.06
-   Idle, read gate low         11,997       0.36        0.34           0.49     1.19            8.89
-   Reader A alone, B isolated  3,105        7.16        11.35          3.06     21.58           24.45
-   Reader B alone, A isolated  3,105        7.61        10.78          3.29     21.68           24.45
-   ==========================  ===========  ==========  =============  =======  ==============  ===========
+   ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
+   Workload                    Grade  Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
+   ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
+   Full load, both readers     1450   8,280        14.47       25.54          7.64     47.65           40.06
+   Full load, both readers     1500   8,016        14.97       26.47          7.89     49.33           41.36
+   Idle, read gate low         1450   11,997       0.36        0.39           0.48     1.22            8.89
+   Idle, read gate low         1500   11,997       0.37        0.39           0.49     1.25            9.16
+   Reader A alone, B isolated  1450   3,105        7.11        11.32          2.93     21.37           24.45
+   Reader A alone, B isolated  1500   3,006        7.36        11.72          3.03     22.10           25.23
+   Reader B alone, A isolated  1450   3,105        7.37        12.85          5.33     25.55           24.45
+   Reader B alone, A isolated  1500   3,006        7.65        13.45          5.51     26.61           25.23
+   ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.7% of full load, and one reader 49.2% (A) or
-49.4% (B), against the limits of 15% and 60%. The SRAM figures are those of
-their typical Liberty views and are estimates.
+Idle standard-cell power is 2.6% of full load at grade 1450 and 2.5% at
+grade 1500, and one reader 44.8% (A) or 53.6% and 53.9% (B), against the
+limits of 15% and 60%. Reader B alone draws 2.4 mW more in its clock
+network than reader A alone, where the two were within 0.3 mW in R62; the
+cause was not analysed. The SRAM figures are those of their typical
+Liberty views and are estimates.
 
-Sign-off's own power check (S32) takes the full-load window of the workload
-run and gives 99.80 mW. Of that, 56.31 mW is the SRAM macros, their Liberty
-power plus the 2 mW per active macro that the requirements set, and 43.49
-mW the standard cells, against 43.85 mW in the project's own figure. The
-two figures differ by sign-off's own extraction.
+Sign-off's own power check takes the full-load window of the workload run
+and gives 103.6 mW at grade 1450 (S37) and 106.4 mW at grade 1500 (S38),
+the SRAM macros' Liberty power and the 2 mW per active macro that the
+requirements set included. Grade 1500's bench runs at 667.2 ps, whose
+edges miss the register clock's, and sign-off reads it as clk_sample at
+0.668 ns against the mode's 0.6666 ns.
 
 6 Static IR drop
 ================
 
 The static drops of the macro and of the chip grid above it add, so the
-specification's 3% per rail is shared between them. Sign-off run S32
-computed the macro's own drop at 0.7 V with ideal supplies at its M9 pins,
-at that run's full-load power (99.80 mW, of which 56.31 mW in the SRAM
-macros with 2 mW added per macro). The worst drop of
-VDD is at elastic buffer B's SRAM and that of VSS at buffer A's. The drops and what remains of 3% for
-the chip grid are listed below.
+specification's 3% per rail is shared between them. Sign-off computed the
+macro's own drop at 0.7 V with ideal supplies at its M9 pins, at the
+full-load power of each grade. The worst drop of both rails is at elastic
+buffer B's SRAM. The drops and what remains of 3% for the chip grid are
+listed below.
 
-.. table:: Static IR drop of each rail at full load, run S32 on R62
+.. table:: Static IR drop of each rail at full load, run R81
 
-   ======  ==================  ===========================
-   Rail    Macro's own drop    Remaining for the chip grid
-   ======  ==================  ===========================
-   VDD     1.69% (11.8 mV)     1.31% (9.2 mV)
-   VSS     1.57% (11.0 mV)     1.43% (10.0 mV)
-   ======  ==================  ===========================
+   ======  =====  ==================  ===========================
+   Rail    Grade  Macro's own drop    Remaining for the chip grid
+   ======  =====  ==================  ===========================
+   VDD     1450   1.69% (11.8 mV)     1.31% (9.2 mV)
+   VSS     1450   1.57% (11.0 mV)     1.43% (10.0 mV)
+   VDD     1500   1.74% (12.2 mV)     1.26% (8.8 mV)
+   VSS     1500   1.61% (11.3 mV)     1.39% (9.7 mV)
+   ======  =====  ==================  ===========================
 
 7 Resets
 ========
@@ -223,16 +263,17 @@ mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
 listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R62
+.. table:: Scan chains, run R81
 
    ==========================  ==========  =====  =============
    Chains                      Clock       Flops  End to end
    ==========================  ==========  =====  =============
-   0, 1, 8, 13                 clk_sample  405    inverting
-   2, 11                       clk_sample  404    non-inverting
-   3, 7, 14                    clk_sample  407    inverting
-   4, 5, 6, 10, 12             clk_sample  406    non-inverting
-   9                           clk_sample  400    non-inverting
+   0, 5, 8                     clk_sample  405    inverting
+   1, 12                       clk_sample  404    non-inverting
+   2, 4, 10, 13                clk_sample  406    non-inverting
+   3, 7, 11, 14                clk_sample  407    inverting
+   6                           clk_sample  403    inverting
+   9                           clk_sample  401    inverting
    15                          clk_reg     127    inverting
    ==========================  ==========  =====  =============
 

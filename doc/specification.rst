@@ -16,9 +16,11 @@ aligns the two symbol streams, and combines them in an adaptive 2-D
 equalizer that gives two 8-bit samples per cycle to the soft detector.
 
 The block is one hard macro, ``maggiore_tr``, in ASAP7 at 1.45 GHz, with
-eight SRAM macros. Its planned size is the measured one, 45,570
-synthesized and 53,444 placed cells at TAPS_PER_READER = 16 (run R62, the
-placed cells as counted by the project's Vt-mix check on the final layout).
+eight SRAM macros. The same layout is also signed off at 1.5 GHz as speed
+grade 1500 (section 10). Its planned size is the measured one, 47,657
+synthesized and 56,861 placed cells at TAPS_PER_READER = 16 (run R72, built
+at the 1.5 GHz period, the placed cells as counted by the project's Vt-mix
+check on the final layout).
 The requirements estimated about 80,000 placed cells, but the design at the
 top of the tap range synthesizes to fewer, and it is not padded. The analog
 front end abuts it at the south-west, so the outline is an L.
@@ -42,7 +44,8 @@ names.
    Clock           func                 scan_shift   Domain
    ==============  ===================  ===========  =========================================
    clk_sample      689.6 ps (1.45 GHz)  10 ns        ADC capture, loops, aligner, equalizer,
-                                                     control, sample-side registers, SRAMs
+                   or 666.6 ps                       control, sample-side registers, SRAMs
+                   (1.5 GHz) by grade
    clk_reg         4.0 ns (250 MHz)     10 ns        register port, its side of the crossing
    ==============  ===================  ===========  =========================================
 
@@ -1489,7 +1492,7 @@ that the floorplan rules allow.
 The data flow sets the regions below. Reader A's bus enters on the notch's
 top edge and reader B's on its right edge, and both streams meet at the inner
 corner, where the elastic buffers and the aligner sit. The contents are
-those of run R62 after placement.
+those of run R72 after placement.
 
 .. table:: Regions
 
@@ -1497,57 +1500,68 @@ those of run R62 after placement.
    Region      Bounds (um)                         Contents
    ==========  ==================================  ===================================
    West arm    x 0 to 69.12, y 69.12 to 154.44     u_tr_a and its tables, tap set A,
-                                                   reader B's phase detector, loop
-                                                   filter and accumulator, an eighth
-                                                   of reader A's equalizer half, most
-                                                   of the register bank
-   South arm   x 69.12 to 154.44, y 0 to 69.12     the rest of u_tr_b and its tables,
-                                                   most of the aligner, most of
-                                                   reader B's equalizer half
+                                                   two fifths of reader B's equalizer
+                                                   half, the output stage above the
+                                                   notch, half of the register bank
+   South arm   x 69.12 to 154.44, y 0 to 69.12     u_tr_b in its fence and its tables,
+                                                   most of the aligner, two fifths of
+                                                   reader A's equalizer half
    Body        x 69.12 to 154.44, y 69.12 to       elastic buffers at the inner corner,
-               154.44                              most of reader A's equalizer half,
-                                                   the rest of reader B's, the output
-                                                   stage beside the detector pins,
+               154.44                              the rest of both equalizer halves,
                                                    control and register port on the
                                                    north edge, tap set B
    ==========  ==================================  ===================================
 
-The readers follow their ADC pins and tables, but for one part. In R62
-u_tr_a lies wholly in the west arm, and u_tr_b in the south arm but for its
-phase detector, loop filter and accumulator (1,324 cells), which the placer
-put in the west arm just above the notch, 15 to 40 um west of the corner.
-Reader B's loop therefore turns the corner twice, and its paths meet setup
-on the extracted layout (section 9). The equalizer halves are not fenced.
-Their widest connections are the tap words to control and the partial sums
-to the output stage, not the 16-bit sample streams, and the placer puts them
-where these are short. In R62 reader A's half has 87% of its cells in the
-body and 12% in the west arm, and reader B's half 78% in the south arm and
-22% in the body. The output stage lies at the east edge of the body, beside
-the detector pins. Setup on the extracted layout of R62 is +10.3 ps at SS
-from ``make timing``, the flow's own extraction. The
-placement density is 0.60, because in P14 the placer split one half between
-the west arm and the body, across the inner corner, and its adder trees then
-ran over long wires.
-The placer aims at 85% of the routing capacity, which keeps the cells around
-the tap-set write words from filling the tracks there (R28). No region may exceed
-70% after placement. The table below gives the cells and area of each unit
-by region after placement, macros included.
+Each reader's timing recovery follows its ADC pins and tables. u_tr_a lies
+wholly in the west arm. u_tr_b is held by a fence (``flow/regions.tcl``) in
+the south arm between the notch's right edge, where its ADC pins are, and
+the 2 um halo of its tables, from the core's bottom edge up to the inner
+corner's keep-out: x 69.12 to 105.51 um and y 1.08 to 63.72 um, 2,280 um2,
+62% filled by its 4,696 cells at placement. Left unfenced (R62, R63), the
+placer put reader B's phase detector, loop filter and accumulator in the
+west arm just above the notch, 15 to 54 um west of the corner, so that
+reader B's loop turned the corner twice and its worst path at 666.6 ps lost
+58 ps to the clock (record grade_1500). Clock and repair buffers join no
+group, and other cells stay out of the fence.
 
-.. table:: Cells and area by unit and region after placement, run R62 (cells / um2)
+The equalizer halves are not fenced. Their widest connections are the tap
+words to control and the partial sums to the output stage, not the 16-bit
+sample streams, and the placer puts them where these are short. With reader
+B's fence taking the west end of the south arm, the placer in R72 put 45%
+of reader A's half in the south arm and 55% in the body, and 40% of reader
+B's half in the west arm and 60% in the body, the other way round from R62.
+The output stage, which adds the two halves' partial sums, followed them:
+in R72 its adders and the detector port registers lie in the west arm just
+above the notch, 10 to 30 um west of the inner corner, and the detector
+outputs run about 100 um east to their pins, within their 45% budget. In
+R62 the output stage lay at the east edge of the body, beside the pins.
+The placement density is 0.60, because in P14 the placer split one
+half between the west arm and the body, across the inner corner, and its
+adder trees then ran over long wires. The placer aims at 85% of the routing
+capacity, which keeps the cells around the tap-set write words from filling
+the tracks there (R28). The floorplan target is that no region exceeds 70%
+after placement, macros included, which the releases up to R62 met. In R72
+the west arm reaches 71.9%, although its global route ends without
+overflow. The miss is listed as open (``signoff/pending``), since three
+attempts that met the target each lost routing or setup (record
+grade_1500). The table below gives the cells and area of each
+unit by region after placement, macros included.
+
+.. table:: Cells and area by unit and region after placement, run R72 (cells / um2)
 
    ======================  ===============  ===============  ===============
    Unit                    West arm         South arm        Body
    ======================  ===============  ===============  ===============
-   u_tr_a                  4,538 / 1,405    0                0
-   u_tr_b                  1,324 / 179      3,230 / 1,227    0
-   u_aligner               235 / 38         5,340 / 905      730 / 583
-   u_equalizer.u_half_a    1,383 / 209      53 / 10          9,935 / 1,518
-   u_equalizer.u_half_b    21 / 4           8,969 / 1,349    2,530 / 394
-   u_equalizer, output     43 / 6           20 / 3           684 / 101
-   u_control               755 / 1,686      2 / 0            950 / 1,719
-   u_registers             1,728 / 308      54 / 7           659 / 132
-   top level               1,303 / 85       1,608 / 103      2,435 / 147
-   Utilization             66.5%            61.1%            63.1%
+   u_tr_a                  4,665 / 1,415    0                0
+   u_tr_b                  0                4,696 / 1,417    0
+   u_aligner               195 / 32         5,278 / 843      1,045 / 672
+   u_equalizer.u_half_a    16 / 3           5,497 / 794      6,831 / 1,026
+   u_equalizer.u_half_b    4,936 / 734      4 / 1            7,248 / 1,083
+   u_equalizer, output     671 / 101        40 / 6           20 / 2
+   u_control               454 / 1,626      0                1,277 / 1,778
+   u_registers             1,278 / 225      45 / 6           1,119 / 217
+   top level               1,565 / 105      1,075 / 68       2,853 / 176
+   Utilization             71.9%            53.2%            68.0%
    ======================  ===============  ===============  ===============
 
 8.3 Macros
@@ -1656,8 +1670,9 @@ M5 runs at half the kit's pitch because the cells draw about 6 W/mm2 at
 third of the horizontal tracks where the tap-set words cross the control
 region (R20 to R22). The cut pitches keep the V6 and V8 arrays within the
 kit's spacing rules. Static IR drop is limited to 3% per rail. At the
-full-load power of the workload run, sign-off run S32 reads 1.69% on VDD
-and 1.57% on VSS on the layout of R62.
+full-load power of the workload run at 689.6 ps, sign-off run S34 reads
+1.69% on VDD and 1.57% on VSS on the layout of R72 (the same as S32 on
+R62). Grade 1500's figures are in section 10.
 
 8.6 Scan
 --------
@@ -1680,31 +1695,30 @@ flops are stitched from QN to SI, and scan_out is taken from the last flop's
 QN, so a chain inverts at every stage, and from end to end when its length
 is odd.
 
-In R62 the stitch found 165 mission port registers. The chains of R62 are
-listed below with the register that ends each. Chain *n* runs from
-scan_in[*n*] to scan_out[*n*].
+The chains of R72 are listed below with the register that ends each.
+Chain *n* runs from scan_in[*n*] to scan_out[*n*].
 
-.. table:: Scan chains, run R62
+.. table:: Scan chains, run R72
 
    ======  ==========  =====  =============  ====================================
    Chain   Clock       Flops  End to end     Last flop
    ======  ==========  =====  =============  ====================================
-   0       clk_sample  405    inverting      u_tr_b.adc_capture[0]
-   1       clk_sample  405    inverting      u_tr_b.adc_capture[5]
-   2       clk_sample  404    non-inverting  u_tr_b.adc_capture[10]
-   3       clk_sample  407    inverting      u_equalizer.u_output.det_valid[0]
-   4       clk_sample  406    non-inverting  u_tr_b.adc_capture[6]
-   5       clk_sample  406    non-inverting  u_control.head_zone[0]
-   6       clk_sample  406    non-inverting  u_control.head_zone[3]
-   7       clk_sample  407    inverting      u_equalizer.u_output.det_valid[1]
+   0       clk_sample  405    inverting      u_tr_b.adc_capture[9]
+   1       clk_sample  404    non-inverting  u_tr_b.adc_capture[5]
+   2       clk_sample  406    non-inverting  u_tr_b.adc_capture[11]
+   3       clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 1
+   4       clk_sample  406    non-inverting  u_control.head_zone[3]
+   5       clk_sample  405    inverting      u_equalizer.u_output.det_valid[1]
+   6       clk_sample  403    inverting      u_equalizer.u_output.u_det, slice 0
+   7       clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 15
    8       clk_sample  405    inverting      u_control.read_gate
-   9       clk_sample  400    non-inverting  u_control.head_zone[4]
-   10      clk_sample  406    non-inverting  u_equalizer.u_output.u_det, slice 14
-   11      clk_sample  404    non-inverting  u_equalizer.u_output.u_det, slice 7
-   12      clk_sample  406    non-inverting  u_control.head_zone[5]
-   13      clk_sample  405    inverting      u_tr_a.adc_capture[7]
-   14      clk_sample  407    inverting      u_equalizer.u_output.u_det, slice 12
-   15      clk_reg     127    inverting      u_registers.u_port.reg_error
+   9       clk_sample  401    inverting      u_control.head_zone[2]
+   10      clk_sample  406    non-inverting  u_control.head_zone[0]
+   11      clk_sample  407    inverting      u_control.head_zone[5]
+   12      clk_sample  404    non-inverting  u_tr_a.adc_capture[8]
+   13      clk_sample  406    non-inverting  u_tr_a.adc_capture[10]
+   14      clk_sample  407    inverting      u_control.head_zone[1]
+   15      clk_reg     127    inverting      u_registers.u_port.reg_rdata[9]
    ======  ==========  =====  =============  ====================================
 
 8.7 Floorplan rules
@@ -1774,6 +1788,25 @@ across a gate or an odd number of inverters. Moving such registers onto
 upper nets directly, without the buffer, left clock pins with a slew of
 204 ps at TT against the limit of 60 ps (S17).
 
+The tree builder balances the lane gates below a unit gate coarsely, by its
+own estimate within 25 ps, but on the extracted layout some lanes of a unit
+came 30 to 60 ps after the others at SS (R63). After the port registers,
+every clock gate below a unit gate whose registers' mean arrival at SS is
+more than 15 ps after the median of its unit's lanes is hung higher in the
+tree, on the net above its own that brings its clock pin nearest that
+median, either directly or through a BUFx4f of its own beside it. A level
+of the tree is 20 to 25 ps at SS and the buffer takes back most of one, so
+the two ways give steps of a level and of a few ps. The search never
+crosses a gate or an odd number of inverters, and a gate that no net brings
+earlier stays where it was.
+
+The equalizer history's 14 clock gates are hung higher in the same way,
+aimed 12 ps ahead of their own arrival at SS. The paths from the history
+into the group adders are the longest in each half, and the history's own
+inputs have over 100 ps of setup slack, so the earlier clock costs only
+hold into the group adders, 27 ps at FF before the move, which the repair
+after the tree restores.
+
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean register arrival of the built tree. Setup and
 hold are repaired at SS and FF after the tree, hold to 10 ps beyond zero,
@@ -1782,57 +1815,58 @@ there to 5 ps. The routed repair reads the mode's constraints afresh on the
 routed tree, because the mean arrival written at global route had left
 input ports 15 to 20 ps short of hold once the tree was routed.
 
-The tree of run R62 is described below. Its roots are the two clock ports.
+The tree of run R72 is described below. Its roots are the two clock ports.
 The ten gates on the clk_sample root net do not stay in the rows beyond the
-keep-out. On the final layout each stands among the logic that it clocks,
-24 to 92 um (Manhattan) from the root pin, for example u_gate_tr_a at
-x 21.9, y 113.9 in the west arm and u_gate_tr_b at x 72.5, y 26.2 in the
-south arm. Only their enable logic stays near the inner corner, 14 to 35 um
-west of it and 9 to 23 um above the notch. The arrivals after the tree, on
-placement parasitics, are listed below.
+keep-out, because the tree builder places them among the logic that they
+clock, and only their enable logic stays near the inner corner. The
+arrivals after the tree, on placement parasitics, are listed below.
 
-.. table:: Clock arrival after the tree, run R62 (ps)
+.. table:: Clock arrival after the tree, run R72 (ps)
 
    ==================================  ===============  ===============
    Sinks                               SS               FF
    ==================================  ===============  ===============
-   clk_sample registers, mean          249.0            143.3
-   u_tr_a table 0 / table 1            196.8 / 196.8    110.6 / 110.6
-   u_tr_b table 0 / table 1            237.0 / 237.5    127.1 / 127.6
-   u_control tap set A                 170.0            95.0
-   u_control tap set B                 155.3            95.4
-   u_aligner elastic buffer A          258.5            144.2
-   u_aligner elastic buffer B          222.1            124.4
+   clk_sample registers, mean          269.1            152.6
+   u_tr_a table 0 / table 1            221.2 / 221.6    120.3 / 120.6
+   u_tr_b table 0 / table 1            213.2 / 199.3    117.3 / 105.7
+   u_control tap set A                 214.3            119.5
+   u_control tap set B                 193.6            110.5
+   u_aligner elastic buffer A          265.7            139.9
+   u_aligner elastic buffer B          262.0            148.3
    ==================================  ===============  ===============
 
-The SRAM clock pins were aimed at 93.9 ps at FF, 40 ps before the mean
-register arrival of 133.9 ps when they were connected, and the repair that
-follows moved that mean to 143.3 ps. Both tap sets end 48 ps before the mean
-at FF. Reader A's tables were connected at 103.7 and 110.9 ps and end 33 ps
-before the mean at FF, and reader B's at 116.5 and 128.1 ps, the nearest of
-the nets tried, and end 16 ps before it at FF and 12 ps before it at SS, so
-they fall about 24 ps short of the aim. Elastic buffer A's clock is 1 ps
-after the mean at FF and buffer B's 19 ps before it.
+The SRAM clock pins were aimed at 106.3 ps at FF, 40 ps before the mean
+register arrival of 146.3 ps when they were connected, and the steps that
+follow moved that mean to 152.6 ps. The tables and tap sets end 32 to 47 ps
+before the mean at FF. The elastic buffers' unit gates are themselves late
+in the tree, and the nearest nets tried left buffer A's clock 13 ps and
+buffer B's 4 ps before the mean at FF, short of the aim.
 
-The extracted insertion delay of run R62 is listed below, over the clock
+The extracted insertion delay of run R72 is listed below, over the clock
 pins of the registers and SRAMs, from the timing report of the final
 database in the mission mode (``make timing``). The figures are setup
-arrivals, with the late derate.
+arrivals, with the late derate. The spread includes the tables and tap
+sets, which are clocked early on purpose. Against R62 (built at 689.6 ps)
+the spread of clk_sample fell from 196.2 to 141.6 ps at SS and from 94.5 to
+79.4 ps at FF, by the fence for reader B and the balance of the lane gates
+(record grade_1500).
 
-.. table:: Insertion delay on the extracted layout, run R62 (ps)
+.. table:: Insertion delay on the extracted layout, run R72 (ps)
 
    ==========  ======  =====  =======  =======  =======  =======
    Clock       Corner  Pins   Minimum  Mean     Maximum  Spread
    ==========  ======  =====  =======  =======  =======  =======
-   clk_sample  SS      6,091  157.3    266.9    353.5    196.2
-   clk_sample  FF      6,091  94.7     152.0    189.2    94.5
-   clk_reg     SS      129    158.3    160.4    161.3    3.0
-   clk_reg     FF      129    91.4     94.1     95.3     3.9
+   clk_sample  SS      6,091  200.9    290.1    342.5    141.6
+   clk_sample  FF      6,091  111.6    163.1    190.9    79.4
+   clk_reg     SS      129    169.1    170.1    172.1    3.0
+   clk_reg     FF      129    94.8     98.8     100.9    6.1
    ==========  ======  =====  =======  =======  =======  =======
 
-Sign-off run S32 reads a mean register arrival of 244.7 ps at SS and 140.6 ps
-at FF for clk_sample, a clock skew of 110.2 ps and a worst clock-pin slew
-of 42.9 ps at TT, against the limit of 60 ps.
+Sign-off run S34, of grade 1450 on R72, reads a mean register arrival of
+264.7 ps at SS and 150.1 ps at FF for clk_sample, a clock skew of 80.7 ps
+(110.2 ps in S32) and a worst clock-pin slew of 30.7 ps at TT (42.9 ps in
+S32), against the limit of 60 ps. The clock tree does not depend on the
+grade, so grade 1500's sign-off reads the same figures.
 
 8.9 Port registers after routing
 --------------------------------
@@ -1866,34 +1900,16 @@ passes with an extraction between them, and the second pass takes the
 registers that the first left over the bound. Only the new buffers are
 legalized, and the touched clock and data nets are routed again.
 
-The table below gives the port registers and the worst slack on the
-extracted layout of run R62 before and after these moves, from the stage's
-own report on the flow's extraction with the mission-mode constraints.
-
-.. table:: Port registers on the routed layout, run R62
-
-   ========================================  =================  =================
-   Quantity                                  Before             After
-   ========================================  =================  =================
-   Mean register arrival, SS / FF (ps)       245.4 / 140.7      245.4 / 140.7
-   Worst register, SS (ps from the mean)     +40.0              \-21.6
-   Registers beyond 34.5 ps at SS            1                  0
-   Worst setup / hold slack (ps)             12.0 / 10.1        10.3 / 7.4
-   Registers moved                                              2
-   Buffers added                                                0
-   Router violations                                            0
-   ========================================  =================  =================
-
-The stage counts 181 port registers on both clocks in R62. Before its moves
-one was beyond the bound, u_tr_b.u_lane_1.product[5][5], at 40.0 ps late,
-and one more beyond the stage's own bound of 28 ps, u_tr_b.history[76], at
-31.6 ps late. The stage took both directly onto nets above their leaves,
-which brought them to 17.6 and 10.6 ps late. The worst is then a slice of
-u_equalizer.u_half_b.u_taps, 21.6 ps early. Every chain ends on a mission
-port register (section 8.6), so no chain end sits behind a gate that the
-stage cannot cross. Sign-off run S32 passes port skew on this layout, at
-24.1 ps at SS against its bound of 34.48 ps with none of the 64 clk_sample
-port registers over, and at 14.5 ps at TT and 11.9 ps at FF.
+In R72 no port register is beyond the stage's bound of 28 ps on the routed
+layout, so the stage moves none. Its report on the flow's extraction with
+the mission-mode constraints at 666.6 ps gives a mean register arrival of
+266.9 ps at SS and 150.9 ps at FF for clk_sample, 180 port registers on
+both clocks, the worst of them u_tr_a.u_lane_0.coefficient[3][3] at 25.9 ps
+early, and a worst setup and hold slack of 14.3 and 9.3 ps. Sign-off run
+S34 passes port skew on this layout, at 24.1 ps at SS against its bound of
+34.48 ps with none of the 64 clk_sample port registers over, and at 21.9 ps
+at TT and 20.4 ps at FF. In R62 the stage had moved two registers of
+reader B, one of them 40.0 ps late.
 
 9 Sign-off
 ==========
@@ -1911,9 +1927,9 @@ registers. Every input is driven by BUFx2_ASAP7_75t_L and every output sees
    ======================  ===========  ============  ============================
    Ports                   Mode         Budget        Of
    ======================  ===========  ============  ============================
-   adc_a_*, adc_b_*        func         input 35%     689.6 ps
-   det_*                   func         output 45%    689.6 ps
-   fmt_*                   func         input 50%     689.6 ps
+   adc_a_*, adc_b_*        func         input 35%     the grade's sample period
+   det_*                   func         output 45%    the grade's sample period
+   fmt_*                   func         input 50%     the grade's sample period
    reg_*                   func         50%           4.0 ns
    scan_*, test_mode       func         50%           the port's clock
    every port              scan_shift   50%           10 ns
@@ -1947,3 +1963,67 @@ not. Each is listed below with its bound.
    loop latency                        at most 8 cycles, phase to update
    four-state reset                    no control output unknown after reset
    ==================================  ===========================================
+
+10 Speed grades
+===============
+
+The block has two speed grades, which differ only in the sample period.
+Grade 1450 runs clk_sample at 689.6 ps, half the 2.9 GS/s ADC rate, and
+grade 1500 at 666.6 ps, half the 3.0 GS/s rate, both at SS 0.63 V 100 C.
+The register clock, scan shift, uncertainty, port budgets as shares of the
+period, outline, layers, IR drop, Vt mix, power ratios, gating share, loop
+latency and throughput are the same at both. The behaviour at every port is
+the same cycle for cycle, so one RTL, bench and model serve both grades.
+
+One layout serves both grades. It is built at 666.6 ps, and every path that
+meets that period meets 689.6 ps with 23 ps more, since each port budget is
+a share of the period. Each grade is signed off on that layout with its own
+configuration and limits, and chip integration takes the same GDS, LEF,
+netlist, SPEF and Liberty at either grade, with the SDCs and power reports
+of its grade.
+
+.. table:: Speed grades
+
+   =====  ===========  ==================  ===================  ==================
+   Grade  clk_sample   Bench period        Configuration        Design description
+   =====  ===========  ==================  ===================  ==================
+   1450   689.6 ps     689.6 ps            maggiore_tr          design.json
+   1500   666.6 ps     667.2 ps            maggiore_tr_1500     design_1500.json
+   =====  ===========  ==================  ===================  ==================
+
+The testbench takes its period from the design description's first clock.
+At exactly 666.6 ps the bench's sample edges, rounded to its 1 ps
+resolution, meet the register clock's, which starts 1.371 ns later, so
+grade 1500 is simulated at 667.2 ps (668 ps as rounded, 0.2% slow). Its
+power, IR drop and power ratios come from that activity.
+
+The timing loop closes in exactly 7 cycles from an interpolated sample to
+the phase that it steers, and det_data keeps its cycle, so the limit of
+8 cycles leaves no spare cycle at either grade, and no stage can be split.
+The margin at 666.6 ps comes from the layout alone: reader B's placement
+region (section 8.2), the balance of the lane gates and the early history
+gates of the equalizer (section 8.8), and the repair within the SLVT cap.
+
+The figures of both grades on the layout of run R81 are listed below, from
+its sign-off runs S37 (grade 1450) and S38 (grade 1500) and the project's
+own checks.
+
+.. table:: Results by grade, run R81
+
+   ==================================  ==================  ==================
+   Figure                              Grade 1450          Grade 1500
+   ==================================  ==================  ==================
+   Setup slack, func, SS               +42.7 ps            +19.7 ps
+   Hold slack, func, FF / TT / SS      +9.2 / +11.7 /      +9.2 / +11.7 /
+                                       +15.8 ps            +15.8 ps
+   Port skew, clk_sample, SS           24.1 ps (34.5)      24.1 ps (33.3)
+   Static IR drop, VDD / VSS           1.69% / 1.57%       1.74% / 1.61%
+   Power at full load, TT              103.6 mW            106.4 mW
+   Standard cells at full load, TT     47.65 mW            49.33 mW
+   Idle / reader A / reader B          2.6% / 44.8% /      2.5% / 44.8% /
+                                       53.6%               53.9%
+   ==================================  ==================  ==================
+
+The worst setup path at both grades runs from the history of reader B's
+equalizer half into its group adders, and the worst hold path at FF is a
+scan hop between two history registers of reader A's equalizer half.
