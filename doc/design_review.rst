@@ -174,7 +174,8 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - The loop stays at 7 cycles and det_data at its cycle. RTL work may
        only move logic between the registers that exist, and the margin
        comes from the layout (section 11 of the specification).
-     - the bench, unchanged, at both grades, and the loop-latency check
+     - the bench, unchanged, at both grades (S38, S39), and the
+       loop-latency check (R81)
    * - 19
      - The bench takes its period from the design description's first
        clock, so grade 1500's power, IR drop and power ratios would come
@@ -187,8 +188,8 @@ and its cover. Bench runs are named by their ``+test`` argument.
        0.6672 ns (668 ps as simulated, 0.2% slow), whose edges miss the
        register clock's. Its power check and hand-off power reports run the
        bench at that period.
-     - power and IR items of grade 1500's sign-off, and the power check at
-       667.2 ps
+     - power and IR items of grade 1500's sign-off (S38, S39), and the
+       power check at 667.2 ps (R81)
    * - 20
      - The paths from the equalizer history into the group adders, +17.7 to
        +19.2 ps in release 1.1, miss by 4 to 5 ps at 666.6 ps. The rework
@@ -198,4 +199,5 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - The history's clock gates are hung earlier on the tree, since the
        history's own inputs have over 100 ps of slack. Sizing and SLVT
        within the cap remain open to the repair.
-     - grade 1500's setup slack and its five worst setup paths
+     - grade 1500's setup slack, +19.7 ps (S38, S39), and its five worst
+       setup paths (R81)

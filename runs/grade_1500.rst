@@ -119,6 +119,10 @@ extraction gave::
 The project's Vt-mix check counted 29.3% SLVT cells of 56,861 on R71's
 final layout (limit 32%), against 26.0% of 53,444 in R62. The extra SLVT
 comes from synthesis at the shorter period; the repair swaps no threshold.
+The clock changes add 10 LVT buffers (BUFx4f), one for each history gate
+hung through a buffer, while the two lane gates and four history gates
+were hung directly (R81's final DEF). They add no SLVT cell, so they take
+none of the cap's headroom of about 1,500 cells.
 
 .. table:: Trials at 666.6 ps (flow's extraction of the final database)
 
