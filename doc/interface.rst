@@ -40,7 +40,7 @@ The ports are listed below by interface.
    rst_reg_n           in     1       async       register-domain reset, active low
    adc_a_data          in     12      clk_sample  reader A samples, earlier one in [5:0]
    adc_b_data          in     12      clk_sample  reader B samples, earlier one in [5:0]
-   det_data            out    16      clk_sample  equalized samples, earlier one in [7:0]
+   det_data            out    16      clk_sample  samples of -127..+127, earlier one in [7:0]
    det_valid           out    2       clk_sample  {later, earlier} sample valid
    fmt_read_gate       in     1       clk_sample  read gate
    fmt_head            in     3       clk_sample  head number
@@ -57,6 +57,14 @@ The ports are listed below by interface.
    scan_in             in     16      both        scan chain inputs
    scan_out            out    16      both        scan chain outputs
    ==================  =====  ======  ==========  ================================================
+
+Each byte of ``det_data`` is a signed sample of -127..+127 (0x81 to 0x7F).
+Code 0x80 never appears, because the detector keeps it as an erasure code.
+Release 1.2 gave 0x80 where the rounded sum was -128 or less, and release
+1.3 (ECO 1) gives 0x81 there. The equalizer's error signs follow the port's
+value, so at a decision level of 127 the adapted taps, later samples and
+the tap set stored at the end of the read can differ between the two
+releases (Maggiore-TR design specification, section 4.4).
 
 Each reset must be held low for at least four cycles of its own clock, with
 that clock running. ``det_valid[1]`` is never high without ``det_valid[0]``.

@@ -182,7 +182,8 @@ Cycle *t* is the clk_sample period that follows rising edge *t*. A register
 port is captured in an input register, so the ADC word "captured in cycle
 *t*" is the port value at edge *t*. Arithmetic is two's complement. ``>>>``
 is an arithmetic shift right, which rounds towards minus infinity.
-``sat_n(v)`` clamps *v* to the signed range of *n* bits. ``round6(v)`` and
+``sat_n(v)`` clamps *v* to the signed range of *n* bits, and ``sym8(v)``
+clamps it to -127..+127. ``round6(v)`` and
 the other rounding functions round to nearest with ties away from zero. The
 shift *k* is either fixed or, for the loop and LMS steps, a register field
 that may be 0:
@@ -634,11 +635,18 @@ unity, and a product uses the upper 12 bits of a tap. Lane 0 gives output
 .. code-block:: text
 
    S_l  = sum over j = 0..T-1 of (wa[j] >>> 2) * a[2p+l-j] + (wb[j] >>> 2) * b[2p+l-j]
-   z_l  = sat8(round10(S_l))
+   z_l  = sym8(round10(S_l))
 
 The products of a pair presented in cycle *u* use the taps held in cycle
 *u+2*, and its outputs are on ``det_data`` in cycle *u+6*, with ``z_0`` in
 bits [7:0] and ``z_1`` in bits [15:8].
+
+**Output range.** Each output byte saturates to -127..+127 (0x81 to 0x7F),
+so a rounded sum of -128 or less gives 0x81 and one of +128 or more gives
+0x7F. Code 0x80 never appears on ``det_data``, because the detector keeps
+it as an erasure code. This is the change of ECO 1 (release 1.3). Release
+1.2 saturated to -128..+127 and gave 0x80 for a rounded sum of -128 or
+less. Rounding, latency, valids and every register are unchanged.
 
 **Fill counter.** The history is not reset, so the first pairs of a read
 are held off. The pairs presented from the first cycle with ``reset`` low,
@@ -667,7 +675,15 @@ unsigned):
    s_l  = sign(d_l - z_l)                              in {-1, 0, +1}
    mu   = acquire ? mu_x[3:0] : mu_x[7:4]              mu_a for reader A, mu_b for B
 
-s_1 is 0 when lane 1 is not valid. A pair with n >= F updates every tap of
+s_1 is 0 when lane 1 is not valid. The error signs read z_l as it stands
+on ``det_data``, so they follow the output range. At L = 127 an output of
+-127 gives s_l = 0, where the -128 of release 1.2 gave +1. From the first
+such update on, the adapted taps, the later outputs and the tap set that a
+store writes at the end of the read, which the register port reads back,
+can differ from release 1.2. At every lower level, -127 and -128 give the
+same sign.
+
+A pair with n >= F updates every tap of
 both readers once if ``adapt`` is high, with the step mu of each reader:
 
 .. code-block:: text
