@@ -2,6 +2,8 @@
 # floorplan_targets.tcl  Layout held to the floorplan and scan targets
 # ==============================================================================
 
+# The stage is floorplan or placed. An ECO's final layout is checked as
+# final, with the targets of the placed stage.
 set stage $::env(CHECK_STAGE)
 set root  [file normalize [file join [file dirname [info script]] ..]]
 
@@ -156,7 +158,7 @@ if {$stage eq "floorplan"} {
 }
 
 # Each arm and the body on its own, after placement.
-if {$stage eq "placed"} {
+if {$stage in {placed final}} {
   set region_area [dict create west_arm 0.0 south_arm 0.0 body 0.0]
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -427,15 +429,22 @@ set supply_pins [lsort -unique $supply_pins]
 verdict [expr {"M8" in $supply_layers && "M9" in $supply_layers && $supply_pins eq $limit_supply_layer}] \
   supply_layers "grid on $supply_layers, supply pins on $supply_pins, limit $limit_supply_layer"
 
+# Signal wiring is read from the DEF's NETS section, whose routing
+# statements name the layer of every wire.
 set high {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} { lappend high [$net getName] }
+set file [open $::env(CHECK_DEF)]
+set in_nets 0
+set net ""
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+    continue
   }
+  if {[string match "END NETS*" $line]} break
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net $name }
+  if {[regexp {(ROUTED|NEW)\s+(M8|M9|Pad)\M} $line]} { lappend high $net }
 }
+close $file
 verdict [expr {[llength $high] == 0}] signal_wires "signal wires above M7: [lrange [lsort -unique $high] 0 4]"
 
 # ------------------------------------------------------------------------------
@@ -494,7 +503,7 @@ foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed final}} {
   set in_chain [dict create]
   set chain_faults {}
   set lengths {}
