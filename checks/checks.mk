@@ -17,14 +17,26 @@ CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # The layout stage whose database the checks read. Until the final database
 # exists, CHECK_STAGE=3_place takes the placed one, which has the scan chains
 # but no clock tree and no parasitics.
-CHECK_STAGE         ?= 6_final
-CHECK_FLOW_RESULTS  ?= build/flow/results/asap7/maggiore_tr/base
-CHECK_FLOW_LOGS     ?= build/flow/logs/asap7/maggiore_tr/base
-CHECK_SYNTH_NETLIST ?= build/flow/synth/maggiore_tr.v
-CHECK_RTL_DIR       ?= rtl
-CHECK_TOP            = maggiore_tr
+CHECK_STAGE ?= 6_final
+CHECK_TOP    = maggiore_tr
 
-CHECK_BUILD    = build/checks
+# The layout variant is base, release 1.2's layout, or an ECO on it, whose
+# checks read the patched sources and its own reference netlist and keep
+# their results apart. The scan stitch is the base layout's in both.
+LAYOUT_VARIANT ?= base
+ifeq ($(LAYOUT_VARIANT),base)
+CHECK_BUILD          = build/checks
+CHECK_SOURCES        = .
+CHECK_SYNTH_NETLIST ?= build/flow/synth/maggiore_tr.v
+else
+CHECK_BUILD          = build/checks_$(LAYOUT_VARIANT)
+CHECK_SOURCES        = build/$(LAYOUT_VARIANT)/src
+CHECK_SYNTH_NETLIST ?= build/$(LAYOUT_VARIANT)/synth/maggiore_tr.v
+endif
+CHECK_FLOW_RESULTS ?= build/flow/results/asap7/maggiore_tr/$(LAYOUT_VARIANT)
+CHECK_FLOW_LOGS    ?= build/flow/logs/asap7/maggiore_tr/base
+CHECK_RTL_DIR      ?= $(CHECK_SOURCES)/rtl
+
 CHECK_LAYOUT   = $(CHECK_BUILD)/layout/$(CHECK_STAGE)
 CHECK_RECORD  ?= $(CHECK_BUILD)/results.txt
 CHECK_TIMEOUT  = timeout 3600
@@ -67,8 +79,8 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CHECK_RTL         = $(wildcard $(CHECK_RTL_DIR)/*.sv)
 CHECK_CELL_MODELS = $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_SIM_MODELS  = checks/clock_gate_cell.sv $(wildcard model/macros/*.sv)
-CHECK_BENCH       = model/maggiore_tr_model_pkg.sv model/maggiore_tr_model.sv \
-                    tb/tb_read_signal.sv tb/tb_interpolator_table.sv tb/tb.sv
+CHECK_BENCH       = $(addprefix $(CHECK_SOURCES)/,model/maggiore_tr_model_pkg.sv model/maggiore_tr_model.sv \
+                    tb/tb_read_signal.sv tb/tb_interpolator_table.sv tb/tb.sv)
 
 $(CHECK_CELL_MODELS): checks/cell_models.tcl
 	mkdir -p $(@D)
@@ -154,7 +166,7 @@ CHECK_POWER_RUNS     = workload idle reader_a reader_b
 
 $(CHECK_POWER_DIR)/window_%.log: $(CHECK_RTL) $(CHECK_BENCH) checks/power_window.sv
 	mkdir -p $(@D)
-	$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE)model $(CHECK_RTL) $(CHECK_SIM_MODELS) $(CHECK_BENCH) \
+	$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE)$(CHECK_SOURCES)/model $(CHECK_RTL) $(CHECK_SIM_MODELS) $(CHECK_BENCH) \
 	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* +period_ns=$(CHECK_BENCH_PERIOD) \
 	  > $@ 2>&1 || true
 
@@ -163,7 +175,7 @@ $(CHECK_POWER_DIR)/%.saif $(CHECK_POWER_DIR)/gate_%.log: $(CHECK_POWER_DIR)/wind
 	start=$$(sed -n 's/^WINDOW $* start_ps \([0-9]*\)$$/\1/p' $<); \
 	if [ -z "$$start" ]; then echo "FAIL  power_ratios  no window in $<"; exit 1; fi; \
 	$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_RANDOM_DUT) \
-	  $(call SIM_ACTIVITY,$(@D)/$*.saif,$$start) $(SIM_INCLUDE)model \
+	  $(call SIM_ACTIVITY,$(@D)/$*.saif,$$start) $(SIM_INCLUDE)$(CHECK_SOURCES)/model \
 	  $(CHECK_CELL_MODELS) $(CHECK_SIM_MODELS) $(CHECK_POWER_NETLIST) $(CHECK_BENCH) \
 	  checks/power_window.sv $(SIM_TOP) tb $(SIM_TOP) power_window +test=$* +period_ns=$(CHECK_BENCH_PERIOD) \
 	  > $(@D)/gate_$*.log 2>&1 || true
@@ -245,6 +257,29 @@ check-scan-shift: $(CHECK_SCAN_NETLIST) $(CHECK_STITCH_LOG) $(CHECK_CELL_MODELS)
 	  tclsh checks/scan_chains.tcl $(CHECK_STITCH_LOG) $(CHECK_BUILD)/scan_shift/shift.log \
 	  $(CHECK_SCAN_CHAINS) $(CHECK_SCAN_NETLIST) > $(CHECK_BUILD)/scan_shift/chains.log 2>&1; \
 	  $(VERDICT) scan_shift $(CHECK_BUILD)/scan_shift/chains.log $$? $(CHECK_RECORD)
+
+# ------------------------------------------------------------------------------
+# Start of an ECO: the final DEF of the release that it changes
+# ------------------------------------------------------------------------------
+
+CHECK_BASE_DEF ?= build/flow/maggiore_tr_final.def
+CHECK_BASE_MD5 ?=
+
+check-base-layout:
+	@mkdir -p $(CHECK_BUILD)/base_layout
+	@{ if [ -z "$(CHECK_BASE_MD5)" ]; then \
+	    echo "FAIL  base_layout  no checksum given for $(CHECK_BASE_DEF)"; \
+	  elif [ ! -f $(CHECK_BASE_DEF) ]; then \
+	    echo "FAIL  base_layout  $(CHECK_BASE_DEF) is missing"; \
+	  else \
+	    sum=$$(md5sum < $(CHECK_BASE_DEF) | cut -d' ' -f1); \
+	    if [ "$$sum" = "$(CHECK_BASE_MD5)" ]; then \
+	      echo "PASS  base_layout  $(CHECK_BASE_DEF) has MD5 $$sum, the release's"; \
+	    else \
+	      echo "FAIL  base_layout  $(CHECK_BASE_DEF) has MD5 $$sum, not the release's $(CHECK_BASE_MD5)"; \
+	    fi; \
+	  fi; } > $(CHECK_BUILD)/base_layout/base_layout.log 2>&1; \
+	  $(VERDICT) base_layout $(CHECK_BUILD)/base_layout/base_layout.log $$? $(CHECK_RECORD)
 
 # ------------------------------------------------------------------------------
 # Deliberate faults: each check must fail on its bad input

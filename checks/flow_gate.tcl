@@ -79,7 +79,12 @@ proc record {check item figure {passed 0}} {
 # A later database counts only if it is newer than the one before it, so that
 # a stale route from an older run is never judged.
 set stage ""
-foreach candidate {3_place 4_cts 5_route 6_final} {
+set candidates {3_place 4_cts 5_route 6_final}
+# An ECO has only its final database, which GATE_STAGE names.
+if {[info exists ::env(GATE_STAGE)]} {
+  set candidates [list $::env(GATE_STAGE)]
+}
+foreach candidate $candidates {
   set database $results/$candidate.odb
   if {![file exists $database]} {
     break
@@ -243,6 +248,9 @@ if {$routed} {
 
   # The router's own report, as the flow wrote it at the end of routing
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {[info exists ::env(GATE_DRC_REPORT)]} {
+    set report $::env(GATE_DRC_REPORT)
+  }
   if {![file exists $report]} {
     error "the router's violation report $report is missing"
   }

@@ -21,8 +21,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Reader B's timing recovery, which a placement region holds in the south
-# arm, is highlighted.
-select -type Inst -name "u_tr_b.*" -highlight 1
-
+# Nothing is highlighted: openroad's select command does not run without
+# its window, so a batch picture shows the layout as drawn.
 save_image -width 1200 $::env(IMAGE)

@@ -13,10 +13,14 @@
 # It is kept at 6, which only lengthens time-outs.
 patience = 6
 
+# The layout and the netlists are named by each configuration's [vars]:
+# the flow's results, the synthesized netlist, the final DEF, the project
+# checks' build folder and their layout variant, and the command that makes
+# the sources that a fault patch has changed.
 [files]
-synth = "build/flow/synth/maggiore_tr.v"
-def   = "build/flow/maggiore_tr_final.def"
-gds   = "build/flow/results/asap7/maggiore_tr/base/6_final.gds"
+synth = "$synth"
+def   = "$def"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -116,56 +120,58 @@ reason    = "synthesis folds the fractional filter's coefficient registers into 
 
 [[fault]]
 name    = "vt_mix_slvt_swap"
-build   = "tclsh tests/faults/vt_mix_slvt_swap.tcl build/checks/layout/6_final.def build/checks/layout/6_final.fault.def && mv build/checks/layout/6_final.fault.def build/checks/layout/6_final.def"
-command = "make -f checks/checks.mk -o build/checks/layout/6_final.def check-vt-mix"
+build   = "tclsh tests/faults/vt_mix_slvt_swap.tcl $checks/layout/6_final.def $checks/layout/6_final.fault.def && mv $checks/layout/6_final.fault.def $checks/layout/6_final.def"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant -o $checks/layout/6_final.def check-vt-mix"
 says    = "FAIL  vt_mix  SLVT"
-needs   = ["build/checks/layout/6_final.def", "build/checks/layout/6_final.odb",
-           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+needs   = ["$checks/layout/6_final.def", "$checks/layout/6_final.odb",
+           "$results/6_final.odb"]
 
 [[fault]]
 name    = "gating_bypass"
-build   = "tclsh tests/faults/gating_bypass.tcl build/flow/synth/maggiore_tr.v build/flow/synth/maggiore_tr.fault.v && mv build/flow/synth/maggiore_tr.fault.v build/flow/synth/maggiore_tr.v"
-command = "make -f checks/checks.mk -o build/flow/synth/maggiore_tr.v check-gating"
+build   = "tclsh tests/faults/gating_bypass.tcl $synth $synth.fault && mv $synth.fault $synth"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant -o $synth check-gating"
 says    = "FAIL  gating_share  0.0% of"
-needs   = ["build/flow/synth/maggiore_tr.v", "build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
-           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+needs   = ["$synth", "$checks/layout/6_final.v", "$checks/layout/6_final.odb",
+           "$results/6_final.odb"]
 
 # The idle run's power is computed again here, which takes three minutes.
 [[fault]]
 name    = "power_idle_activity"
-build   = "sh tests/faults/power_idle_activity.sh build/checks/power/1500/6_final"
-command = "make -f checks/checks.mk -o build/checks/power/1500/6_final/idle.saif check-power"
+build   = "sh tests/faults/power_idle_activity.sh $checks/power/1500/6_final"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant -o $checks/power/1500/6_final/idle.saif check-power"
 says    = "FAIL  power_ratios  idle 100.0%"
 release = true
-needs   = ["build/checks/power/1500/6_final/workload.saif", "build/checks/power/1500/6_final/idle.saif",
-           "build/checks/power/1500/6_final/reader_a.saif", "build/checks/power/1500/6_final/reader_b.saif",
-           "build/checks/layout/6_final.v", "build/checks/layout/6_final.spef", "build/checks/layout/6_final.odb",
-           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+needs   = ["$checks/power/1500/6_final/workload.saif", "$checks/power/1500/6_final/idle.saif",
+           "$checks/power/1500/6_final/reader_a.saif", "$checks/power/1500/6_final/reader_b.saif",
+           "$checks/layout/6_final.v", "$checks/layout/6_final.spef", "$checks/layout/6_final.odb",
+           "$results/6_final.odb"]
 
 [[fault]]
 name    = "loop_latency_kick_stages"
 patch   = "tests/faults/loop_latency_kick_stages.patch"
-command = "make -f checks/checks.mk check-loop-latency"
+build   = "$sources"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant check-loop-latency"
 says    = "FAIL  loop_latency  9 cycles"
 
 [[fault]]
 name    = "reset_known_error_flag"
 patch   = "tests/faults/reset_known_error_flag.patch"
-command = "make -f checks/checks.mk check-reset-known"
+build   = "$sources"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant check-reset-known"
 says    = "unknown values of det_valid, reg_ack, reg_error, scan_out in 1386 samples, in RTL"
-needs   = ["build/flow/synth/maggiore_tr.v"]
+needs   = ["$synth"]
 
 [[fault]]
 name    = "scan_cut_chain"
-build   = "make -f checks/checks.mk build/checks/faults/scan_shift/6_final.v && cp build/checks/faults/scan_shift/6_final.v build/checks/layout/6_final.v"
-command = "make -f checks/checks.mk -o build/checks/layout/6_final.v check-scan-shift"
+build   = "make -f checks/checks.mk LAYOUT_VARIANT=$variant $checks/faults/scan_shift/6_final.v && cp $checks/faults/scan_shift/6_final.v $checks/layout/6_final.v"
+command = "make -f checks/checks.mk LAYOUT_VARIANT=$variant -o $checks/layout/6_final.v check-scan-shift"
 says    = "FAIL  scan_shift  1 of 16 chains differ from the stitch"
-needs   = ["build/checks/layout/6_final.v", "build/checks/layout/6_final.odb",
-           "build/flow/results/asap7/maggiore_tr/base/6_final.odb"]
+needs   = ["$checks/layout/6_final.v", "$checks/layout/6_final.odb",
+           "$results/6_final.odb"]
 
 [[fault]]
 name    = "pin_layer_swap"
 build   = "tclsh tests/faults/pin_layer_swap.tcl build/flow/maggiore_tr_placed.def"
-command = "make checks -o build/flow/maggiore_tr_floorplan.def -o build/flow/maggiore_tr_placed.def"
+command = "make checks LAYOUT_VARIANT=$variant -o build/flow/maggiore_tr_floorplan.def -o build/flow/maggiore_tr_placed.def"
 says    = "FAIL  pin_sides  wrong: {adc_a_data[0]:notch_top:M4}"
 needs   = ["build/flow/maggiore_tr_floorplan.def", "build/flow/maggiore_tr_placed.def"]

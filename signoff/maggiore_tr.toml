@@ -2,11 +2,24 @@
 # maggiore_tr.toml  Sign-off configuration of maggiore_tr, grade 1450
 # ==============================================================================
 
-# The layout, the design and every setting but the limits, the design
-# description and the mission mode's sample period are those of
+# The design and every setting but the limits, the design description, the
+# layout's files and the mission mode's sample period are those of
 # signoff/maggiore_tr.common.toml, which each grade's configuration includes.
 include = ["signoff/maggiore_tr.limits.toml", "signoff/maggiore_tr.common.toml"]
 design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# Release 1.2's layout, its synthesized netlist and its project checks
+[vars]
+variant = "base"
+results = "build/flow/results/asap7/maggiore_tr/base"
+synth   = "build/flow/synth/maggiore_tr.v"
+def     = "build/flow/maggiore_tr_final.def"
+checks  = "build/checks"
+sources = "true"
 
 # ------------------------------------------------------------------------------
 # Modes
