@@ -8,6 +8,8 @@ EQUIVALENCE_REMOVED = scan_out
 EQUIVALENCE_BUDGET  = 900
 EQUIVALENCE_RTL     = $(RTL_FILES)
 EQUIVALENCE_LAYOUT  =
+EQUIVALENCE_NETLIST =
+EQUIVALENCE_GOLDEN  =
 SYNTH_STAGES        = $(BUILD)/synth/stages
 
 .PHONY: equivalence equivalence-eco
@@ -16,12 +18,20 @@ SYNTH_STAGES        = $(BUILD)/synth/stages
 # Reference from the RTL
 # ------------------------------------------------------------------------------
 
-$(EQUIVALENCE_INPUTS)/reference.v: $(EQUIVALENCE_RTL) tools/equivalence.mk
+# A golden netlist, in place of the RTL, is taken without its scan outputs.
+$(EQUIVALENCE_INPUTS)/reference.v: $(or $(EQUIVALENCE_GOLDEN),$(EQUIVALENCE_RTL)) tools/equivalence.mk
 	mkdir -p $(EQUIVALENCE_INPUTS)
+ifneq ($(EQUIVALENCE_GOLDEN),)
+	NETLIST_IN=$(EQUIVALENCE_GOLDEN) NETLIST_OUT=$(EQUIVALENCE_INPUTS)/golden.v NETLIST_COMPARED=$@ \
+	  REMOVED_PORTS="$(EQUIVALENCE_REMOVED)" $(LAYOUT_SCRIPT) tools/equivalence_netlist.tcl \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (cat $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	echo "/* no boxes: the golden netlist instantiates the macros */" > $@.boxes
+else
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(SRAM_LIBS)) \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) --threads $(NUM_CORES) \
 	  --findings $(EQUIVALENCE_INPUTS)/reference.findings -o $@ $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (cat $(EQUIVALENCE_DIR)/reference.log; exit 1)
+endif
 
 # ------------------------------------------------------------------------------
 # Proof of the last layout
@@ -38,8 +48,8 @@ equivalence: $(EQUIVALENCE_INPUTS)/reference.v $(or $(EQUIVALENCE_LAYOUT),$(RESU
 	  layout=$(RESULTS)/$$stage.odb; \
 	done; \
 	if [ -n "$(EQUIVALENCE_LAYOUT)" ]; then layout=$(EQUIVALENCE_LAYOUT); fi; \
-	echo "Equivalence of $$layout"; \
-	LAYOUT_IN=$$layout NETLIST_OUT=$(EQUIVALENCE_INPUTS)/$(DESIGN)_layout.v \
+	echo "Equivalence of $(or $(EQUIVALENCE_NETLIST),$$layout) against $(or $(EQUIVALENCE_GOLDEN),the RTL)"; \
+	LAYOUT_IN=$$layout NETLIST_IN=$(EQUIVALENCE_NETLIST) NETLIST_OUT=$(EQUIVALENCE_INPUTS)/$(DESIGN)_layout.v \
 	  NETLIST_COMPARED=$(EQUIVALENCE_INPUTS)/netlist.v REMOVED_PORTS="$(EQUIVALENCE_REMOVED)" \
 	  $(LAYOUT_SCRIPT) tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
 	  || (cat $(EQUIVALENCE_DIR)/netlist.log; exit 1)
@@ -58,8 +68,16 @@ equivalence: $(EQUIVALENCE_INPUTS)/reference.v $(or $(EQUIVALENCE_LAYOUT),$(RESU
 # Proof of an ECO's final layout against the patched RTL
 # ------------------------------------------------------------------------------
 
-# The hints are release 1.2's synthesis's, since the ECO's layout netlist
-# descends from that netlist and not from the ECO's own synthesis.
-equivalence-eco: $(ECO_APPLIED) $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=build/ci/equivalence_$(ECO) \
-	  EQUIVALENCE_RTL="$(ECO_RTL_FILES)" EQUIVALENCE_LAYOUT=$(ECO_RESULTS)/6_final.odb
+# Neither release 1.2's synthesis hints nor none at all let the checker pair
+# the registers of the ECO's layout with the patched RTL (both inconclusive
+# at 900 s). The proof is therefore made in two steps: the patched RTL
+# against the ECO's reference netlist, with that synthesis's hints, and the
+# reference netlist against the ECO's final layout netlist.
+EQUIVALENCE_ECO_DIR = build/ci/equivalence_$(ECO)
+
+equivalence-eco: $(ECO_APPLIED) $(ECO_SYNTH) $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(EQUIVALENCE_ECO_DIR)/reference \
+	  EQUIVALENCE_RTL="$(ECO_RTL_FILES)" EQUIVALENCE_NETLIST=$(ECO_SYNTH) SYNTH_STAGES=$(ECO_DIR)/synth/stages
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(EQUIVALENCE_ECO_DIR)/layout \
+	  EQUIVALENCE_GOLDEN=$(ECO_SYNTH) EQUIVALENCE_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	  SYNTH_STAGES=$(EQUIVALENCE_ECO_DIR)/no_hints

@@ -2,6 +2,12 @@
 # equivalence_netlist.tcl  Layout netlist written for the equivalence check
 # ==============================================================================
 
+# A netlist given as NETLIST_IN is taken as it stands, with only its scan
+# outputs removed below. Otherwise the netlist is written from LAYOUT_IN.
+if {[info exists ::env(NETLIST_IN)] && $::env(NETLIST_IN) ne ""} {
+  file copy -force $::env(NETLIST_IN) $::env(NETLIST_OUT)
+} else {
+
 read_db $::env(LAYOUT_IN)
 
 # ------------------------------------------------------------------------------
@@ -26,6 +32,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 write_verilog -remove_cells $physical_cells $::env(NETLIST_OUT)
+}
 
 # ------------------------------------------------------------------------------
 # Copy without the scan outputs
