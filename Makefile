@@ -2,6 +2,7 @@
 # Makefile  Implementation flow of maggiore_tr
 # ==============================================================================
 
+SHELL     = /bin/bash
 DESIGN    = maggiore_tr
 SRAMS     = fakeram7_128x64 fakeregfile_64x64 fakeram7_64x256
 NUM_CORES = 4
@@ -316,6 +317,7 @@ $(foreach grade,$(GRADES),$(eval $(call power_view_rules,$(grade))))
 pin-table: $(PIN_TABLE)
 
 $(PIN_TABLE): $(VIEW_DEF) flow/pin_table.tcl
+	mkdir -p $(@D)
 	PIN_DEF=$< PIN_TABLE=$@ NOTCH_AREA="$(NOTCH_AREA)" PIN_LEFS="$(LAYOUT_LEFS)" \
 	  openroad -no_init -threads 1 -exit flow/pin_table.tcl > $(BUILD)/pin_table_$(LAYOUT_VARIANT).log 2>&1 \
 	  || (tail -20 $(BUILD)/pin_table_$(LAYOUT_VARIANT).log; exit 1)
@@ -436,17 +438,25 @@ signoff: $(ECO_FINAL_DEF) $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)
 signoff-release-1.2: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	$(call signoff_steps,base)
 
-# The ECO's abstract and pin table must equal release 1.2's. Its Liberty
-# models are compared arc by arc, and the differences are listed.
-views-compare:
+# The ECO's abstract and pin table must equal release 1.2's. The abstract's
+# threshold implant obstructions (LVTN, LVTP, SLVTN, SLVTP) follow the cells'
+# thresholds, which the ECO's swaps change, so where the whole files differ
+# they are compared without those layers, and the difference is reported.
+# The Liberty models are compared arc by arc, and the differences are listed.
+without_implants = awk '/^ *LAYER /{skip = ($$2 ~ /^S?LVT[NP]$$/)} /^ *END/{skip = 0} !skip' $(1)
+views-compare: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 	@mkdir -p $(BUILD)/views_$(ECO)
 	@status=0; \
-	for pair in "$(BUILD)/views/$(DESIGN).lef $(BUILD)/views_$(ECO)/$(DESIGN).lef" \
-	            "doc/pins.rst $(BUILD)/views_$(ECO)/pins.rst"; do \
-	  set -- $$pair; \
-	  if cmp -s $$1 $$2; then echo "PASS  views_compare  $$2 equals $$1"; \
-	  else echo "FAIL  views_compare  $$2 differs from $$1"; status=1; fi; \
-	done; \
+	if cmp -s $(BUILD)/views/$(DESIGN).lef $(BUILD)/views_$(ECO)/$(DESIGN).lef; then \
+	  echo "PASS  views_compare  $(BUILD)/views_$(ECO)/$(DESIGN).lef equals release 1.2's"; \
+	elif cmp -s <($(call without_implants,$(BUILD)/views/$(DESIGN).lef)) \
+	            <($(call without_implants,$(BUILD)/views_$(ECO)/$(DESIGN).lef)); then \
+	  echo "PASS  views_compare  $(BUILD)/views_$(ECO)/$(DESIGN).lef equals release 1.2's in its pins and on every routing and cut layer; $$(diff $(BUILD)/views/$(DESIGN).lef $(BUILD)/views_$(ECO)/$(DESIGN).lef | grep -c '^[<>] *RECT') implant rectangles differ"; \
+	else echo "FAIL  views_compare  $(BUILD)/views_$(ECO)/$(DESIGN).lef differs from release 1.2's beyond the implant layers"; status=1; fi; \
+	if [ -s $(BUILD)/views_$(ECO)/pins.rst ] && \
+	   cmp -s <(grep -v '^\.\.' doc/pins.rst) <(grep -v '^\.\.' $(BUILD)/views_$(ECO)/pins.rst); then \
+	  echo "PASS  views_compare  the pin table of $(BUILD)/views_$(ECO) equals doc/pins.rst, its source comment aside"; \
+	else echo "FAIL  views_compare  the pin table of $(BUILD)/views_$(ECO) differs from doc/pins.rst"; status=1; fi; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  tclsh flow/liberty_compare.tcl $(BUILD)/views/$(DESIGN)_$$corner.lib \
 	    $(BUILD)/views_$(ECO)/$(DESIGN)_$$corner.lib > $(BUILD)/views_$(ECO)/liberty_$$corner.diff || status=1; \

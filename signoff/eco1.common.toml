@@ -23,7 +23,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # ------------------------------------------------------------------------------
 
 # No existing cell moves. The other bounds are twice the trial ECO's counts
-# in this check (runs/eco1.rst, trial T2: 6 cells added, none removed, 10
+# in this check (runs/eco1.rst, trial R84: 6 cells added, none removed, 10
 # resized, 22 nets rerouted).
 [[goal]]
 figure = "cells_moved"
