@@ -2043,3 +2043,93 @@ own checks.
 The worst setup path at both grades runs from the history of reader B's
 equalizer half into its group adders, and the worst hold path at FF is a
 scan hop between two history registers of reader A's equalizer half.
+
+11 ECO 1
+========
+
+11.1 Change
+-----------
+
+ECO 1 makes each det_data byte saturate to -127..+127 (section 4.4). It is
+taken as a functional change of release 1.2's routed layout, so that chip
+integration keeps the floorplan, pin order, abstract and clock tree of that
+release. The frozen RTL, testbench and model of release 1.2 stay as they
+are, and ``make`` still rebuilds release 1.2's final database, whose DEF
+must equal run R81's (MD5 ``947718ffbb7b45e6e125b29326e4a5f4``) before the
+ECO starts. The change to RTL, model and testbench is the one patch
+``eco/eco1.patch``, which ``make`` applies to a copy of the sources in the
+build folder. The patched RTL, synthesized with the release's synthesis
+script, is the ECO's reference netlist. The layout of ECO 1 is release 1.3
+at both grades.
+
+11.2 Netlist change
+-------------------
+
+Codes 0x80 and 0x81 differ in bit 0 alone, so bits 7 to 1 of each byte keep
+their register inputs and bit 0 takes its input ORed with a detect of 0x80
+on those inputs. The output registers of the layout are SDFHx1 with an
+inverter to the port, so each register's data input carries the byte's true
+value, and for each byte (D0 to D7 the register inputs):
+
+.. code-block:: text
+
+   D0' = D0 | (D7 & ~(D6 | D5 | D4) & ~(D3 | D2 | D1))
+       = AO31(A1 = D7, A2 = NOR3(D6, D5, D4), A3 = NOR3(D3, D2, D1), B = D0)
+
+This is three cells a byte, six in all, in SLVT, since they lengthen the
+paths into bit 0. No register is added, so the scan chains and the clock
+tree are unchanged. The design has no spare cells, so a metal-only change
+is not possible.
+
+11.3 Sites, fill and routing
+----------------------------
+
+Every empty site of the start layout holds fill. A new cell goes where a
+run of fill in one row is wide enough, no other net has a wire or via on
+M1 inside the cell, and each new pin has a free M2 track over it. Among
+those sites, within 12 um of the median of the cell's connections, the one
+nearest to its connections on average is taken. Only the fill under the
+new cell is removed, and the rest of the gap is filled again. No existing
+cell is moved. The nets whose pins change (the 16 register inputs, and the
+six nets that the new cells drive) lose their wires, are routed globally in
+incremental mode, and are then routed in detail. Every other net keeps its
+wires.
+
+11.4 Repair
+-----------
+
+The detect adds two cell delays and a load on each register input, so the
+paths into bit 0 of each byte lose about 60 ps at SS. A changed path with
+less than 10 ps of setup slack at SS at 666.6 ps, on the ECO's own
+extraction, takes SLVT twins of the cells on its worst path, the
+launching register first and then the slowest stage. A twin has the same
+footprint and pins, so no wire changes. Buffers and inverters stay LVT, as
+in the flow, and the SLVT share stays under its cap of 32%. Hold buffers
+may be added where hold at FF is short, and none was needed.
+
+11.5 Sign-off
+-------------
+
+Each grade has an ECO configuration, ``maggiore_tr_eco1`` and
+``maggiore_tr_1500_eco1``, with the locked limits of those names, which are
+the grade's limits unchanged. Each is written from its grade's
+configuration by ``make grade-files`` and differs from it only in its
+limits, the ECO's common settings, the patched design description and the
+ECO's netlist, DEF and GDS. The frozen check starts from release 1.2's
+final DEF and keeps ports, pins, pin order, outline, clock tree and
+placement. The ECO's own targets are goals on the frozen figures.
+
+.. table:: Own targets of ECO 1
+
+   ==================  =====  ==================================================
+   Figure              Bound  Basis
+   ==================  =====  ==================================================
+   cells moved         0      no existing cell moves
+   cells added         12     twice the trial's 6 (fill is not counted)
+   cells removed       0      the trial removed none (fill is not counted)
+   cells resized       20     twice the trial's 10 threshold swaps
+   nets rerouted       44     twice the trial's 22
+   ==================  =====  ==================================================
+
+The equivalence check proves the ECO's final netlist against its reference
+netlist, and the RTL check compares it with the patched RTL.
