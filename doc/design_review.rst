@@ -16,7 +16,10 @@ cases (13 to 16) was found later by reading the plan and the requirements,
 and case 17 is a later change of the plan. Cases 18 to 20 come from a review
 of the plan for speed grade 1500, by one reviewer who was given the
 requirements, the plan with that grade's section, both grades' limits and
-the work order, and who worked the budgets at 666.6 ps. The plan was corrected as the
+the work order, and who worked the budgets at 666.6 ps. Cases 21 to 25 come
+from a review of the plan of ECO 1, by one reviewer who was given the
+requirements, that section of the plan and the sign-off command's rules for
+frozen layouts, equivalence, the lock and mutants. The plan was corrected as the
 fix column says, and each finding names the testbench run or flow run that
 covers it.
 
@@ -201,3 +204,64 @@ and its cover. Bench runs are named by their ``+test`` argument.
        within the cap remain open to the repair.
      - grade 1500's setup slack, +19.7 ps (S38, S39), and its five worst
        setup paths (R81)
+   * - 21
+     - The start layout's empty sites all hold fill, so a new cell has no
+       free site with every existing cell left in place, and if fill
+       counts in the frozen comparison, bounds taken from the logic alone
+       are exceeded.
+     - high
+     - The ECO removes only the fill under each new cell and fills the
+       rest of the gap again. The frozen comparison counts no fill cell
+       (6 cells added and none removed in the trial R84), so fill needs no
+       exception, and the bounds are twice the trial's counts.
+     - frozen check and goals of both ECO configurations (S42, S43); fill
+       counts in the ECO's log (R85: 10 fill cells removed, 6 added)
+   * - 22
+     - The output stage's rows carry other nets on M1 and M2. A new cell
+       under such a wire is a short or has no pin access, and the router
+       then reroutes nets that the change does not touch.
+     - high
+     - Sites are taken only where no other net has M1 inside the cell and
+       every new pin has a free M2 track above it. The router rerouted the
+       22 changed nets and no other.
+     - nets_rerouted 22 against a bound of 44, router violations 0 (R85,
+       S42, S43)
+   * - 23
+     - The detect loads bits 7 to 1 and gives bit 0 two more gates, so a
+       changed path with less slack than the added delay has no remedy
+       when gate skew, placement and sizing of existing cells are ruled
+       out.
+     - high
+     - Repair swaps cells of the changed paths to their SLVT twins, the
+       launching registers included, within the SLVT cap. The detect cost
+       58 ps on lane 1 (+26.1 to -32.1 ps at SS on the ECO's own
+       extraction). Swaps of the cone alone reached -12.2 ps (R82); with the
+       registers, +5.6 ps after 10 swaps (trial R84) and +12.3 ps after 16
+       at a 10 ps margin (R85).
+     - setup slack of both ECO configurations, the changed paths +17.5 ps
+       at 666.6 ps in sign-off (S43), and the record's worst paths
+   * - 24
+     - At level 127 a sum below -127.5 gave -128 and error sign +1, and now
+       gives -127 and 0, so every later update, later outputs and the tap
+       set stored at the end of the read can differ from release 1.2,
+       against a plan that says nothing else changes.
+     - low
+     - The specification (section 4.4) and the interface notes say that
+       adapted taps, later outputs and stored tap sets follow the new error
+       signs at level 127. The patched bench adapts at level 127 through
+       outputs at the new bound and reads back the stored set.
+     - bench ``tapset`` (455 lanes of updates with the changed sign; it
+       fails on release 1.2's RTL in the stored words)
+   * - 25
+     - An output that release 1.2 gives as -128 can come from deep overflow
+       alone, so a mutant that moves the clamp's threshold by one or two
+       codes survives, and one form of the compare has an equivalent
+       mutant.
+     - low
+     - The patched bench drives rounded sums of exactly -129, -128, -127
+       and -126, and +127 and +128, on both lanes, and fails if a case is
+       missing. Of 20 hand mutants of the clamp, the 16 that change an
+       output fail; the four that keep the clamp's value (for example
+       ``< -126`` returning -127) change no output.
+     - bench ``tables``; the mutant check of both ECO configurations (S42,
+       S43) and the hand mutants (``runs/eco1.rst``)

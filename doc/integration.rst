@@ -282,3 +282,53 @@ In the scan_shift mode both clocks shift at 100 MHz with ``scan_en`` and
 flop and opens every clock gate through its test enable. ``test_mode`` holds
 both reset synchronizer outputs inactive, so the reset ports have no effect
 while it is high. In mission mode both are held at 0.
+
+9 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with ECO 1, which makes each det_data byte
+saturate to -127..+127, so that code 0x80 never appears at the port
+(Maggiore-TR design specification, section 4.4). The ECO changed release
+1.2's routed layout in place: six cells beside the output registers, 16
+cells of the changed paths swapped to SLVT, and 22 nets rerouted, with no
+cell moved and the pins, outline and clock tree kept (run R87, sign-off
+S42 and S43). The ports, their timing budgets, the register map and the
+latencies are those of release 1.2, and the sections above hold for it.
+
+``make signoff`` writes release 1.3's views into ``build/flow/views_eco1/``,
+with the same files and grade folders as release 1.2's. What differs from
+release 1.2's views is listed below, as ``make views-compare`` found it.
+
+.. table:: Views of release 1.3 against release 1.2
+
+   ==================================  ===========================================
+   View                                Difference
+   ==================================  ===========================================
+   maggiore_tr.lef                     none in pins, size, overlap shape and
+                                       obstructions on M1 to M9; 183 rectangles
+                                       of the threshold implant obstructions
+                                       (LVTN, LVTP, SLVTN, SLVTP)
+   doc/pins.rst, pin table             none
+   maggiore_tr_ss.lib, _ff.lib         same pins and arcs; 62 tables at SS and
+                                       60 at FF changed, by at most 0.56 ps and
+                                       0.27 ps, in the clock-to-output arcs of
+                                       det_data, det_valid and scan_out and some
+                                       scan_in checks
+   maggiore_tr.gds, .v, .spef          the six cells, the threshold swaps and the
+                                       22 rerouted nets
+   SDCs of each grade                  the same commands, with the same mean
+                                       clock arrivals
+   ==================================  ===========================================
+
+Read back on release 1.3's views, the stand-alone mission-mode SDCs give
++12.7 ps setup at SS and +9.3 ps hold at FF at grade 1500 (release 1.2:
++14.5 and +9.3 ps), and +35.7 and +9.3 ps at grade 1450 (+37.5 and +9.3
+ps). The standard cells draw 47.67 mW at full load at grade 1450 and 49.34
+mW at grade 1500, and sign-off's power and IR drop figures are those of
+release 1.2 within 0.02 mW and 0.01 points (103.6 mW and 106.4 mW, 1.69%
+and 1.74% on VDD).
+
+The adapted taps, later outputs and tap sets stored at the end of a read
+at decision level 127 can differ from release 1.2, since an output of -127
+gives an error sign of 0 where -128 gave +1 (Maggiore-TR interface,
+section 2).
