@@ -235,9 +235,9 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - Repair swaps cells of the changed paths to their SLVT twins, the
        launching registers included, within the SLVT cap. The detect cost
        58 ps on lane 1 (+26.1 to -32.1 ps at SS on the ECO's own
-       extraction). Swaps of the cone alone reached -12.2 ps (R82); with the
-       registers, +5.6 ps after 10 swaps (trial R84) and +12.3 ps after 16
-       at a 10 ps margin (R85).
+       extraction). Swaps of the cone alone reached -14.9 ps (R82) and -9.7
+       ps (R83); with the registers, +5.6 ps after 10 swaps (trial R84) and
+       +12.3 ps after 16 at a 10 ps margin (R85).
      - setup slack of both ECO configurations, the changed paths +17.5 ps
        at 666.6 ps in sign-off (S43), and the record's worst paths
    * - 24

@@ -2104,8 +2104,10 @@ less than 10 ps of setup slack at SS at 666.6 ps, on the ECO's own
 extraction, takes SLVT twins of the cells on its worst path, the
 launching register first and then the slowest stage. A twin has the same
 footprint and pins, so no wire changes. Buffers and inverters stay LVT, as
-in the flow, and the SLVT share stays under its cap of 32%. Hold buffers
-may be added where hold at FF is short, and none was needed.
+in the flow, and the SLVT share stays under its cap of 32%. The script
+adds no hold buffer. It stops if a changed path misses hold at FF or a swap
+leaves the design short of hold, and the changed paths had +58.8 ps of hold
+at FF.
 
 11.5 Sign-off
 -------------
