@@ -97,12 +97,20 @@ stage does not give. Area is standard-cell area from the stage's database.
    R78   placement     R77, fence top at 58 um               \-         \-         \-        \-        \-     \-        grade_1500
    R79   final         R77, reader B's loop fenced alone     +4.2       0          +3.1      3 tr      0      \-        grade_1500
    R80   final         reader B's loop fenced alone          +6.1       0          +4.3      4 tr      0      \-        grade_1500
+   R82   ECO 1         detect of 0x80, sites by median       -14.9      \-         +9.3      \-        0      \-        eco1
+   R83   ECO 1         sites by mean distance                -9.7       \-         +9.3      \-        0      \-        eco1
+   R84   ECO 1         registers swapped first (trial)       +5.6       0          +9.3      \-        0      \-        eco1
+   R85   ECO 1         swap margin 10 ps (final)             +12.3      0          +9.3      \-        0      \-        eco1
+   R86   final         release 1.2 rebuilt, clean clone      +19.7      0          +9.2      0 tr      0      \-        eco1
+   R87   ECO 1         release 1.3 in ``make signoff``       +17.5      0          +9.2      0 tr      0      \-        eco1
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
 of tiles, as a ratio of demand to capacity. For routed runs it is the
 global router's overflow in tracks (every such edge still had free tracks
-in a neighbouring layer). Slack of R15, R19, R20, R28 to R30 and R34 to R38 is sign-off's (func SS setup,
+in a neighbouring layer). Slack of R82 to R85 is the ECO script's own
+extraction of the changed database, at SS with clk_sample at 666.6 ps and
+at FF, and R86 and R87 give sign-off's at grade 1500. Slack of R15, R19, R20, R28 to R30 and R34 to R38 is sign-off's (func SS setup,
 FF hold). Slack of R16 to R18 is the flow's own extraction of the final
 database. Slack of R21 to R27 is the last row of the repair at global
 route, at both corners. R28 also misses hold at SS (-18.9 ps) on input port
@@ -192,4 +200,26 @@ listed below with the layout each judged.
                  PASS, 30 checks passed and 4 not applicable, faults 7 of
                  7, mutants 26 of 30, 18 of 18 figures equal to the record
                  of S35, 20:09 to 21:07 (record grade_1500)
+   S40   R86     grade 1450 on release 1.2's layout in ``make
+                 signoff-release-1.2``: SIGNOFF PASS, 30 checks passed and
+                 4 not applicable, figures equal to the record (record
+                 eco1)
+   S41   R86     grade 1500, as S40: SIGNOFF PASS, 30 checks passed and 4
+                 not applicable (record eco1)
+   S42   R87     ECO 1 at grade 1450 in ``make signoff``: SIGNOFF PASS, 30
+                 checks passed (frozen included) and 4 not applicable;
+                 figures recorded (record eco1)
+   S43   R87     ECO 1 at grade 1500, as S42: SIGNOFF PASS, 30 checks
+                 passed and 4 not applicable; figures recorded (record
+                 eco1)
+   S44   R87     ECO 1 at grade 1450, release, from a clone of
+                 ``2290a4a``: SIGNOFF PASS, 31 checks
+                 passed and 3 not applicable, faults 8 of 8, 19 of 19
+                 figures equal to the record of S42, in 68 minutes
+                 (record eco1)
+   S45   R87     ECO 1 at grade 1500, release, from a clone of
+                 ``e6cf6a0``: SIGNOFF PASS, 31 checks
+                 passed and 3 not applicable, faults 8 of 8, 19 of 19
+                 figures equal to the record of S43, in 66 minutes
+                 (record eco1)
    ====  ======  ===========================================================
