@@ -470,10 +470,8 @@ clean:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Sign-off groups run on every landing. The mutant check is left to the
-# whole sign-off run: its verdict on the same inputs has gone both ways
-# (S26 and S27), as one survivor's analysis may or may not finish within
-# its CPU limit, and a landing must not rest on that.
+# Sign-off groups run on every landing, the mutant check in a step of its
+# own
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage
 
 # The flow runs at full size through release 1.2's final database, and ECO 1
@@ -490,7 +488,7 @@ FLOW_GATE_DIR = build/ci/flow_gate
 
 # Each step is a make call of its own, so that it sees the databases that the
 # step before it wrote. The first step that fails ends the run.
-CI_STEPS = grade-files-check eco-sources ci-signoff $(CI_FLOW_TARGET) equivalence equivalence-eco \
+CI_STEPS = grade-files-check eco-sources ci-signoff ci-mutants $(CI_FLOW_TARGET) equivalence equivalence-eco \
            early checks flow-gate flow-gate-eco
 
 ci:
@@ -516,6 +514,24 @@ ci-signoff: $(ECO_APPLIED)
 	  signoff run $$config --only $(CI_SIGNOFF_CHECKS) || status=1; \
 	done; \
 	exit $$status
+
+# The mutant check of every configuration, release 1.2's RTL at both
+# grades and the ECO's at both, each at the sign-off's job count and two at
+# a time, each in a folder of its own. With --only, a failed check still
+# ends the run with SIGNOFF PARTIAL, so the check's own line is read.
+CI_MUTANTS_DIR = build/ci/mutants
+CI_MUTANT_RUNS = $(addprefix ci-mutants-,$(basename $(notdir $(GRADE_CONFIGS) $(ECO_CONFIGS))))
+
+.PHONY: ci-mutants $(CI_MUTANT_RUNS)
+ci-mutants: $(ECO_APPLIED)
+	@mkdir -p $(CI_MUTANTS_DIR)
+	$(MAKE) --no-print-directory -k -j 2 $(CI_MUTANT_RUNS)
+
+$(CI_MUTANT_RUNS): ci-mutants-%:
+	@signoff run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_MUTANTS_DIR)/$* \
+	  > $(CI_MUTANTS_DIR)/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR) +mutants|note: (survivor|all: set aside|control: set aside)|^SIGNOFF' $(CI_MUTANTS_DIR)/$*.log; \
+	grep -qE '^PASS +mutants' $(CI_MUTANTS_DIR)/$*.log && [ $$status -eq 0 ]
 
 # Every grade's design description is design.json with the grade's bench
 # period on the sample clock. make grade-files writes them, and grade-files
