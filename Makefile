@@ -524,10 +524,10 @@ CI_MUTANT_RUNS = $(addprefix ci-mutants-,$(basename $(notdir $(GRADE_CONFIGS) $(
 
 .PHONY: ci-mutants $(CI_MUTANT_RUNS)
 ci-mutants: $(ECO_APPLIED)
-	@mkdir -p $(CI_MUTANTS_DIR)
 	$(MAKE) --no-print-directory -k -j 2 $(CI_MUTANT_RUNS)
 
 $(CI_MUTANT_RUNS): ci-mutants-%:
+	@mkdir -p $(CI_MUTANTS_DIR)
 	@signoff run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_MUTANTS_DIR)/$* \
 	  > $(CI_MUTANTS_DIR)/$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|ERROR) +mutants|note: (survivor|all: set aside|control: set aside)|^SIGNOFF' $(CI_MUTANTS_DIR)/$*.log; \
