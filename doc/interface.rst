@@ -129,6 +129,26 @@ after a short flush, and the live reader paces the output alone. Both
 readers' tap sets are loaded, as in every read, and nothing is written
 back.
 
+3.4 Detector output
+-------------------
+
+``det_valid[0]`` is high in each cycle that carries an output in
+``det_data[7:0]``, and ``det_valid`` is 11 when the next output follows in
+``det_data[15:8]``. With ``det_valid`` = 01, ``det_data[15:8]`` holds the
+later lane computed with a zero sample in place of the missing one.
+
+Outside a sample-domain reset, ``det_data`` changes only in cycles with
+``det_valid[0]`` high, and in every other cycle it holds both bytes of the
+last such cycle. This applies in the drain at the end of a read, in the
+gaps between reads, during the load of the next read and through a
+register-domain reset.
+
+A sample-domain reset leaves ``det_data`` undefined from the fall of
+``rst_sample_n`` up to cycle *k* + 3, where *k* is the first cycle in which
+``rst_sample_n`` is captured high again. The value of cycle *k* + 3 is not
+specified, and ``det_data`` holds it until the first output after the
+reset. Before the first reset ends, ``det_data`` is undefined as well.
+
 4 Register port
 ===============
 
@@ -520,7 +540,8 @@ ADC samples and ends any read without a store. The configuration registers,
 tap-set memories, the interpolator tables, the staging word and the table
 holding register keep their contents. The register domain keeps running.
 A read starts after the reset as after any idle time, if the read gate is
-high.
+high. ``det_data`` holds an unspecified value after the reset until the
+first output (section 3.4).
 
 8.2 Register-domain reset
 -------------------------
