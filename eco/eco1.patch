@@ -214,7 +214,7 @@ index f7a0240..25137cc 100644
        return rounded[7:0];
      end
 diff --git a/tb/tb.sv b/tb/tb.sv
-index a13fdc4..266d177 100644
+index 21a0bf9..0968bd1 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
 @@ -76,6 +76,16 @@ module tb;
@@ -263,7 +263,7 @@ index a13fdc4..266d177 100644
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -218,6 +232,10 @@ module tb;
+@@ -220,6 +234,10 @@ module tb;
        end
        if (det_valid == 2'b10)
          fail($sformatf("cycle %0d: det_valid 10", sample_cycle));
@@ -271,10 +271,10 @@ index a13fdc4..266d177 100644
 +      for (int lane = 0; lane < 2; lane++)
 +        if (det_valid[lane] === 1'b1 && det_data[8 * lane +: 8] === 8'h80)
 +          fail($sformatf("cycle %0d: erasure code 80 on lane %0d of det_data", sample_cycle, lane));
-       // det_data is undefined after a sample reset until the next output
-       if (reset_quiet <= 6)
-         held_known = 0;
-@@ -241,6 +259,72 @@ module tb;
+       if (det_valid != 2'b00)
+         compared += det_valid[1] ? 2 : 1;
+     end
+@@ -243,6 +261,72 @@ module tb;
      end
    end
  
@@ -347,7 +347,7 @@ index a13fdc4..266d177 100644
    // most words held in each elastic buffer of the model
    int deepest_backlog [2] = '{0, 0};
  
-@@ -1017,6 +1101,9 @@ module tb;
+@@ -1019,6 +1103,9 @@ module tb;
      wait_idle();
      check_tapset(1, 7, "cancelled store of reader B");
      check_tapset(0, 7, "store beside a cancelled one of reader B");
@@ -357,7 +357,7 @@ index a13fdc4..266d177 100644
    endtask
  
    task automatic test_tables();
-@@ -1118,6 +1205,102 @@ module tb;
+@@ -1120,6 +1207,102 @@ module tb;
      check_tapset(1, 5, "saturated read");
      if (!model.status[1])
        fail("no history overflow of reader B in the saturated read of the model");

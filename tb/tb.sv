@@ -179,8 +179,7 @@ module tb;
   longint      window_cycles  = 0;
   longint      window_samples = 0;
   logic [15:0] held_data;
-  bit          held_known     = 0;
-  int          reset_quiet    = 0;
+  int          reset_edges    = 0;
   longint      trace_from     = -1;
   longint      trace_to       = -1;
 
@@ -201,9 +200,12 @@ module tb;
     return distance <= level / 3 && distance >= -level / 3;
   endfunction
 
+  // rising edges since rst_sample_n was last captured low
+  always @(posedge clk_sample)
+    reset_edges = (rst_sample_n === 1'b1) ? reset_edges + 1 : 0;
+
   always @(negedge clk_sample) begin
     sample_cycle++;
-    reset_quiet = rst_sample_n ? reset_quiet + 1 : 0;
     if (trace_from >= 0 && sample_cycle >= trace_from && sample_cycle <= trace_to)
       $display("bench %0d: design %b %h model %b %h gate %b set %0d reset %b", sample_cycle, det_valid, det_data,
                model_valid, model_data, fmt_read_gate, {fmt_head, fmt_zone}, rst_sample_n);
@@ -218,18 +220,18 @@ module tb;
       end
       if (det_valid == 2'b10)
         fail($sformatf("cycle %0d: det_valid 10", sample_cycle));
-      // det_data is undefined after a sample reset until the next output
-      if (reset_quiet <= 6)
-        held_known = 0;
-      else if (det_valid == 2'b00 && held_known && det_data !== held_data) begin
-        fail($sformatf("cycle %0d: det_data changed to %h with det_valid 00", sample_cycle, det_data));
-        held_data = det_data;
-      end
-      if (det_valid != 2'b00) begin
-        compared  += det_valid[1] ? 2 : 1;
-        held_data  = det_data;
-        held_known = 1;
-      end
+      if (det_valid != 2'b00)
+        compared += det_valid[1] ? 2 : 1;
+    end
+
+    // det_data holds in every cycle without an output. A sample reset frees it up to the third cycle after
+    // rst_sample_n is captured high, and the value of that cycle is then held until the first output.
+    if (reset_edges <= 4 || det_valid[0] === 1'b1)
+      held_data = det_data;
+    else if (det_data !== held_data) begin
+      fail($sformatf("cycle %0d: det_data changed from %h to %h with det_valid %b", sample_cycle, held_data,
+                     det_data, det_valid));
+      held_data = det_data;
     end
     if (measuring) begin
       window_cycles++;
