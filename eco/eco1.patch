@@ -214,7 +214,7 @@ index f7a0240..25137cc 100644
        return rounded[7:0];
      end
 diff --git a/tb/tb.sv b/tb/tb.sv
-index 21a0bf9..0968bd1 100644
+index 382195d..79367e0 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
 @@ -76,6 +76,16 @@ module tb;
@@ -347,7 +347,7 @@ index 21a0bf9..0968bd1 100644
    // most words held in each elastic buffer of the model
    int deepest_backlog [2] = '{0, 0};
  
-@@ -1019,6 +1103,9 @@ module tb;
+@@ -1041,6 +1125,9 @@ module tb;
      wait_idle();
      check_tapset(1, 7, "cancelled store of reader B");
      check_tapset(0, 7, "store beside a cancelled one of reader B");
@@ -357,7 +357,7 @@ index 21a0bf9..0968bd1 100644
    endtask
  
    task automatic test_tables();
-@@ -1120,6 +1207,102 @@ module tb;
+@@ -1142,6 +1229,102 @@ module tb;
      check_tapset(1, 5, "saturated read");
      if (!model.status[1])
        fail("no history overflow of reader B in the saturated read of the model");

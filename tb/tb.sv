@@ -839,6 +839,28 @@ module tb;
     expect_register(PORT_STATUS_ADDRESS, 32'd0, 32'h7);
     after_sample_reset();
     configure(0, 3);
+
+    // a reset that cuts a read while outputs stream, with the read gate falling during the reset, and STATE read
+    // from the first register cycle after it until the port takes the read
+    drive_gate(1, 0, 2);
+    sample_cycles(1200);
+    fork
+      pulse_sample_reset(6);
+      begin
+        sample_cycles(3);
+        drive_gate(0, 0, 2);
+      end
+    join
+    @(posedge clk_reg);
+    error = 1;
+    for (int attempt = 0; attempt < 16 && error; attempt++)
+      access(0, STATE_ADDRESS, 32'd0, data, error);
+    if (error)
+      fail("STATE reads still refused long after the reset");
+    else if (data !== 32'd0)
+      fail($sformatf("STATE reads %h after a reset that cut a read", data));
+    after_sample_reset();
+    configure(0, 3);
     read_sector(1500, 0, 4);
     check_tapset(0, 4, "read after the resets");
   endtask
