@@ -214,7 +214,7 @@ index f7a0240..25137cc 100644
        return rounded[7:0];
      end
 diff --git a/tb/tb.sv b/tb/tb.sv
-index 382195d..79367e0 100644
+index 382195d..961f22d 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
 @@ -76,6 +76,16 @@ module tb;
@@ -274,7 +274,7 @@ index 382195d..79367e0 100644
        if (det_valid != 2'b00)
          compared += det_valid[1] ? 2 : 1;
      end
-@@ -243,6 +261,72 @@ module tb;
+@@ -243,6 +261,76 @@ module tb;
      end
    end
  
@@ -282,18 +282,22 @@ index 382195d..79367e0 100644
 +  // Output range
 +  // --------------------------------------------------------------------------
 +
-+  // rounded sums on both sides of each output bound
++  // rounded sums on both sides of each output bound, and the det_data byte of each
 +  localparam int CLAMP_CASES = 6;
 +
-+  int clamp_values [CLAMP_CASES] = '{-129, -128, -127, -126, 127, 128};
-+  int clamp_counts [2][CLAMP_CASES];
++  int         clamp_values [CLAMP_CASES] = '{ -129,  -128,  -127,  -126,   127,   128};
++  logic [7:0] clamp_bytes  [CLAMP_CASES] = '{8'h81, 8'h81, 8'h81, 8'h82, 8'h7F, 8'h7F};
++  int         clamp_counts [2][CLAMP_CASES];
++  int         port_counts  [2][CLAMP_CASES];
 +
 +  initial
 +    clear_clamp_counts();
 +
 +  function automatic void clear_clamp_counts();
-+    foreach (clamp_counts[lane, index])
++    foreach (clamp_counts[lane, index]) begin
 +      clamp_counts[lane][index] = 0;
++      port_counts[lane][index]  = 0;
++    end
 +  endfunction
 +
 +  // the model's rounded sums, before its saturation
@@ -347,7 +351,7 @@ index 382195d..79367e0 100644
    // most words held in each elastic buffer of the model
    int deepest_backlog [2] = '{0, 0};
  
-@@ -1041,6 +1125,9 @@ module tb;
+@@ -1041,6 +1129,9 @@ module tb;
      wait_idle();
      check_tapset(1, 7, "cancelled store of reader B");
      check_tapset(0, 7, "store beside a cancelled one of reader B");
@@ -357,7 +361,7 @@ index 382195d..79367e0 100644
    endtask
  
    task automatic test_tables();
-@@ -1142,6 +1229,102 @@ module tb;
+@@ -1142,6 +1233,164 @@ module tb;
      check_tapset(1, 5, "saturated read");
      if (!model.status[1])
        fail("no history overflow of reader B in the saturated read of the model");
@@ -409,24 +413,86 @@ index 382195d..79367e0 100644
 +    pattern_enable = 0;
 +  endtask
 +
++  // Port side of the clamp read
++
++  // The run starts 5 cycles after the read gate is captured high, its first symbol is sample 2 of the run, in
++  // the second word that the run captures, and the first 8 pairs only fill the history. Output pair q of the
++  // read therefore carries the ADC words captured 15 + q cycles after the gate.
++  localparam int CLAMP_FIRST_WORD = 15;
++
++  // Outputs of each case in the 500-cycle clamp read, which gives 486 output pairs from pattern rows 15 to
++  // 500. Lane 0 takes list entry row mod 16 and lane 1 entry row + 5 mod 16.
++  localparam int CLAMP_PAIRS = 486;
++  int clamp_sightings [2][CLAMP_CASES] = '{'{31, 31, 31, 31, 31, 30}, '{30, 30, 30, 30, 31, 31}};
++
++  bit clamp_watch = 0;
++  int clamp_sums [$];
++  int clamp_pairs = 0;
++
++  // 4 * a + b of each lane of the captured words, from the gate on
++  always @(posedge clk_sample)
++    if (clamp_watch && (fmt_read_gate || clamp_sums.size() > 0))
++      for (int lane = 0; lane < 2; lane++)
++        clamp_sums.push_back(4 * int'($signed(adc_a_data[6 * lane +: 6]))
++                             + int'($signed(adc_b_data[6 * lane +: 6])));
++
++  always @(negedge clk_sample)
++    if (clamp_watch && det_valid != 2'b00) begin
++      for (int lane = 0; lane < 2; lane++)
++        if (det_valid[lane] === 1'b1)
++          check_clamp_output(lane, 2 * (CLAMP_FIRST_WORD + clamp_pairs) + lane);
++      clamp_pairs++;
++    end
++
++  task automatic check_clamp_output(int lane, int position);
++    int         rounded;
++    logic [7:0] value;
++    if (position >= clamp_sums.size()) begin
++      fail($sformatf("clamp read: output pair %0d comes before its ADC words", clamp_pairs));
++      return;
++    end
++    rounded = clamp_sums[position];
++    value   = det_data[8 * lane +: 8];
++    if (model_valid[lane] === 1'b1 && model.rounded_data[lane] != rounded)
++      fail($sformatf("clamp read: pair %0d on lane %0d has a rounded sum of %0d in the model, %0d from the ADC words",
++                     clamp_pairs, lane, model.rounded_data[lane], rounded));
++    foreach (clamp_values[index])
++      if (rounded == clamp_values[index]) begin
++        port_counts[lane][index]++;
++        if (value !== clamp_bytes[index])
++          fail($sformatf("clamp read: rounded sum %0d on lane %0d gave det_data byte %h, expected %h", rounded, lane,
++                         value, clamp_bytes[index]));
++      end
++  endtask
++
 +  // every rounded sum of clamp_values on each lane, with the taps held
 +  task automatic clamp_read();
-+    string missing;
 +    unity_path(9, lms_steps, 0);
 +    clear_clamp_counts();
 +    pattern_values = '{-129, -128, -127, -126, 127, 128, -130, 129, -125, 126, -155, 155, 0, -64, 63, 1};
++    clamp_sums.delete();
++    clamp_pairs = 0;
++    clamp_watch = 1;
 +    pattern_read(500, 9);
-+    missing = "";
++    clamp_watch = 0;
 +    for (int lane = 0; lane < 2; lane++) begin
 +      $display("rounded sums on lane %0d: %0d at -129, %0d at -128, %0d at -127, %0d at -126, %0d at 127, %0d at 128",
 +               lane, clamp_counts[lane][0], clamp_counts[lane][1], clamp_counts[lane][2], clamp_counts[lane][3],
 +               clamp_counts[lane][4], clamp_counts[lane][5]);
-+      foreach (clamp_values[index])
-+        if (clamp_counts[lane][index] == 0)
-+          missing = {missing, $sformatf(" %0d on lane %0d", clamp_values[index], lane)};
++      $display("ADC sums on lane %0d: %0d at -129, %0d at -128, %0d at -127, %0d at -126, %0d at 127, %0d at 128",
++               lane, port_counts[lane][0], port_counts[lane][1], port_counts[lane][2], port_counts[lane][3],
++               port_counts[lane][4], port_counts[lane][5]);
++      foreach (clamp_values[index]) begin
++        if (clamp_counts[lane][index] != clamp_sightings[lane][index])
++          fail($sformatf("clamp read: %0d outputs of the model with a rounded sum of %0d on lane %0d, expected %0d",
++                         clamp_counts[lane][index], clamp_values[index], lane, clamp_sightings[lane][index]));
++        if (port_counts[lane][index] != clamp_sightings[lane][index])
++          fail($sformatf("clamp read: %0d outputs at the port with a rounded sum of %0d on lane %0d, expected %0d",
++                         port_counts[lane][index], clamp_values[index], lane, clamp_sightings[lane][index]));
++      end
 +    end
-+    if (missing != "")
-+      fail($sformatf("clamp read: no output of the model had a rounded sum of%s", missing));
++    if (clamp_pairs != CLAMP_PAIRS)
++      fail($sformatf("clamp read: %0d output pairs, expected %0d", clamp_pairs, CLAMP_PAIRS));
 +    check_tapset(0, 9, "clamp read without adaptation");
 +    check_tapset(1, 9, "clamp read without adaptation");
 +  endtask
