@@ -118,6 +118,14 @@ which gives T_drain <= 30 cycles and L_min = 45 cycles for any offset in
 range. ``STATE.PHASE`` reads 0 once the controller is idle. A read gate
 that is high for fewer than five cycles gives a load and no read.
 
+A remembered rise starts the load even if the read gate has fallen again
+by then. Cycle *e* of that load is the first idle cycle after the store,
+and the set number is the head and zone captured in it. With the read gate
+low the load gives no read and stores nothing (section 3.1), and
+``STATE.SET`` and ``STATE.MODE`` then show that load. A rise during such a
+load is remembered in turn, and its read starts in the first idle cycle
+after that load.
+
 3.3 Single-reader fallback
 --------------------------
 
@@ -350,7 +358,10 @@ holding bits [32k+31:32k]. They are not reset. A tap-set read command
 fills them, and a tap-set write command writes them to a set. The tap word
 layout is given in section 6.1. ``TAPSET_STAGE7`` holds the loop gains and
 equalizer steps, and a write to it is refused unless each of its six step
-fields is within the range given there.
+fields is within the range given there. The staging word holds no defined
+value after power-up, so a set written from it before each of its eight
+words has been written or filled by a tap-set read counts as never
+written.
 
 5.12 STATE (0x017)
 ------------------
