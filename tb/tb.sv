@@ -1213,6 +1213,7 @@ module tb;
     slow_read(0, 5, 8, 1500);
     slow_read(1, 7, 8, 3000);
     slow_read(1, 7, 4, 3000);
+    pending_slip_reads();
   endtask
 
   // fractional taps and outputs at full scale in the model
@@ -1285,6 +1286,31 @@ module tb;
     clear_status();
     read_sector(cycles, 0, set);
     expect_status($sformatf("reader %s at its highest frequency", reader == 0 ? "A" : "B"));
+  endtask
+
+  // Reader B far above its nominal frequency slips often and sends its words in bursts, so some reads end with a
+  // slip pending in the gap before the drain. The drain must drop it. Reads of growing length go on until four
+  // drains of the model have begun with a slip pending.
+  task automatic pending_slip_reads();
+    logic [255:0] word;
+    int           reads;
+    word = tap_word(1, 7);
+    word[239:224] = 16'h8080;
+    write_tapset(1, 7, word);
+    configure(0, 3, 20972, 400000, 4);
+    clear_status();
+    pending_drains = 0;
+    reads          = 0;
+    while (reads < 40 && pending_drains < 4) begin
+      read_sector(300 + 13 * reads, 0, 7);
+      reads++;
+    end
+    $display("drains that began with a slip pending: %0d in %0d reads", pending_drains, reads);
+    if (pending_drains == 0)
+      fail("no drain of the model began with a slip pending");
+    expect_status("reads that end with a slip pending");
+    check_tapset(0, 7, "reads that end with a slip pending");
+    check_tapset(1, 7, "reads that end with a slip pending");
   endtask
 
   // sector ends of every parity, and read gates that rise during the drain or the store
