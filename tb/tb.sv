@@ -1350,6 +1350,81 @@ module tb;
     wait_idle();
     check_tapset(0, 4, "rises during the drain");
     check_tapset(1, 4, "rises during the drain");
+    drain_pulses();
+  endtask
+
+  // codes of STATE.PHASE, which the model's controller uses as well
+  localparam int LOAD_PHASE  = 1;
+  localparam int DRAIN_PHASE = 3;
+  localparam int STORE_PHASE = 4;
+
+  // returns at the falling edge after the model's controller has been in the given phase for the given cycles
+  task automatic wait_model_phase(int phase, int cycles);
+    int guard;
+    guard = 0;
+    while (model.control.phase != phase && guard < 2000) begin
+      @(negedge clk_sample);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail($sformatf("the model's controller did not reach phase %0d", phase));
+    repeat (cycles)
+      @(negedge clk_sample);
+  endtask
+
+  // A remembered rise starts one more load after the store, so the model must stay idle for a while.
+  task automatic wait_model_quiet();
+    int quiet;
+    int guard;
+    quiet = 0;
+    guard = 0;
+    while (quiet < 12 && guard < 20000) begin
+      @(negedge clk_sample);
+      quiet = (model.control.phase == 0) ? quiet + 1 : 0;
+      guard++;
+    end
+    if (guard >= 20000)
+      fail("the model's controller did not settle in idle");
+  endtask
+
+  // Read gate pulses on set 5 that rise and fall again while a read of set 4 drains or stores. A remembered rise
+  // gives a load of the set on the sideband when the load starts, and no read. In the last two a rise during
+  // that load, or a second rise in the drain, starts a read of set 6 or 5.
+  task automatic drain_pulses();
+    for (int variant = 0; variant < 5; variant++) begin
+      drive_gate(1, 0, 4);
+      sample_cycles(300);
+      drive_gate(0, 0, 4);
+      case (variant)
+        0, 3, 4: wait_model_phase(DRAIN_PHASE, 2);
+        1:       wait_model_phase(DRAIN_PHASE, 8);
+        default: wait_model_phase(STORE_PHASE, 0);
+      endcase
+      drive_gate(1, 0, 5);
+      if (variant == 1)
+        wait_model_phase(STORE_PHASE, 0);
+      drive_gate(0, 0, 5);
+      if (variant == 3) begin
+        wait_model_phase(LOAD_PHASE, 0);
+        drive_gate(1, 0, 6);
+        sample_cycles(300);
+        drive_gate(0, 0, 6);
+      end
+      if (variant == 4) begin
+        sample_cycles(2);
+        if (model.control.phase != DRAIN_PHASE)
+          fail("the second rise of pulse 4 comes after the drain");
+        drive_gate(1, 0, 5);
+        sample_cycles(300);
+        drive_gate(0, 0, 5);
+      end
+      wait_model_quiet();
+      expect_state_idle($sformatf("read gate pulse %0d in the drain or store", variant));
+      for (int set = 4; set <= 6; set++) begin
+        check_tapset(0, set, $sformatf("read gate pulse %0d in the drain or store", variant));
+        check_tapset(1, set, $sformatf("read gate pulse %0d in the drain or store", variant));
+      end
+    end
   endtask
 
   // step fields of TAPSET_STAGE7 from bit 0: KP_ACQ, KI_ACQ, KP_TRK, KI_TRK, MU_ACQ, MU_TRK
