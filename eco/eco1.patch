@@ -214,7 +214,7 @@ index f7a0240..25137cc 100644
        return rounded[7:0];
      end
 diff --git a/tb/tb.sv b/tb/tb.sv
-index 382195d..961f22d 100644
+index c8cc4e9..0e57d09 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
 @@ -76,6 +76,16 @@ module tb;
