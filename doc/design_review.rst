@@ -19,9 +19,11 @@ requirements, the plan with that grade's section, both grades' limits and
 the work order, and who worked the budgets at 666.6 ps. Cases 21 to 25 come
 from a review of the plan of ECO 1, by one reviewer who was given the
 requirements, that section of the plan and the sign-off command's rules for
-frozen layouts, equivalence, the lock and mutants. The plan was corrected as the
-fix column says, and each finding names the testbench run or flow run that
-covers it.
+frozen layouts, equivalence, the lock and mutants. Cases 26 to 29 come
+from the analysis of the mutant check's survivors for release 1.3.1, in
+which each survivor was simulated as a hand mutant and input sequences were
+aimed at it. The plan was corrected as the fix column says, and each
+finding names the testbench run or flow run that covers it.
 
 2 Findings
 ==========
@@ -154,7 +156,8 @@ and its cover. Bench runs are named by their ``+test`` argument.
      - medium
      - A rise during the drain or store is remembered and acted on once
        both have finished. The minimum low time of the read gate is given.
-     - bench ``sector``
+     - bench ``sector``, with read gate pulses in the drain and the store
+       since release 1.3.1
    * - 17
      - The plan gives each elastic buffer a sticky underflow status. The
        read side issues a pair only when both buffers can supply one, so it
@@ -265,3 +268,42 @@ and its cover. Bench runs are named by their ``+test`` argument.
        ``< -126`` returning -127) change no output.
      - bench ``tables``; the mutant check of both ECO configurations (S42,
        S43) and the hand mutants (``runs/eco1.rst``)
+   * - 26
+     - The interface did not say what ``det_data`` holds while
+       ``det_valid[0]`` is low, and the bench compared it only with a
+       valid, so a change of the held value went unseen, although sign-off
+       counts an output in every cycle.
+     - low
+     - The interface (section 3.4) fixes that ``det_data`` holds the last
+       output outside a sample-domain reset, and leaves the value after a
+       reset unspecified until the first output. The bench checks the hold
+       in every cycle of every run.
+     - every bench run; fails on an output bank enabled one stage early or
+       by a load
+   * - 27
+     - A read gate that rises during the drain or store and falls again
+       before the store ends had no stated outcome.
+     - low
+     - The interface (section 3.2) says that such a rise starts a load of
+       the set captured in the first idle cycle after the store, with no
+       read and no store, shown in STATE. The bench pulses the gate in the
+       drain and the store.
+     - bench ``sector``
+   * - 28
+     - A step shift of 11 reaches the equalizer's rounding from a tap set
+       stored from a staging word that was never fully written, which the
+       port's range check cannot refuse.
+     - low
+     - The interface (section 5.11) counts such a set as never written, and
+       firmware writes every set that a read may select.
+     - no test: an unwritten set has no legal value to test
+   * - 29
+     - ECO 1's check of the rounded sums at the output bounds compared the
+       port with the model only, so a rounding or saturation fault shared
+       by both would pass.
+     - low
+     - The patched bench takes each rounded sum from the ADC words and
+       compares each output with a typed table of the rule, counting every
+       case on each lane.
+     - bench ``tables`` of the ECO configurations; fails on the model and
+       RTL both saturating at -126, at -128 or at +126
