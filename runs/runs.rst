@@ -103,6 +103,15 @@ stage does not give. Area is standard-cell area from the stage's database.
    R85   ECO 1         swap margin 10 ps (final)             +12.3      0          +9.3      \-        0      \-        eco1
    R86   final         release 1.2 rebuilt, clean clone      +19.7      0          +9.2      0 tr      0      \-        eco1
    R87   ECO 1         release 1.3 in ``make signoff``       +17.5      0          +9.2      0 tr      0      \-        eco1
+   R88   ECO 1         release 1.3 rebuilt, clean clone      \-         \-         \-        0 tr      0      \-        mutants
+   R89   final         release 1.2 rebuilt, clean clone      \-         \-         \-        0 tr      0      \-        mutants
+   R90   ECO 1         release 1.3.1 in ``make signoff``     +17.5      0          +9.2      0 tr      0      \-        mutants
+   R91   final         release 1.2's own sign-off            +19.7      0          +9.2      0 tr      0      \-        mutants
+   R92   ECO 1         CI pre-test, clean clone, empty HOME  \-         \-         \-        0 tr      0      \-        mutants
+   R93   ECO 1         R90 again on a new machine            +17.5      0          +9.2      0 tr      0      \-        mutants
+   R94   ECO 1         CI pre-test, cut off                  \-         \-         \-        \-        \-     \-        mutants
+   R95   ECO 1         R93 again on a new machine            +17.5      0          +9.2      0 tr      0      \-        mutants
+   R96   ECO 1         CI pre-test, clean clone, empty HOME  \-         \-         \-        0 tr      0      \-        mutants
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -130,6 +139,20 @@ ps, and their overflow is after the repair (the first pass is given in the
 record). R72 is R71 built again by ``make signoff`` in a fresh clone, with
 the same final DEF. R73 to R80 tried to bring the west arm under 70% after
 placement; R73, R74 and R78 were judged at placement only.
+R88 to R93 rebuilt the layouts of releases 1.2 and 1.3 in fresh clones
+for release 1.3.1, whose design files are release 1.3's; each gave R81's
+and R87's final DEFs, and the slack of R90, R91 and R93 is sign-off's at
+grade 1500. The machine was shut down while R90 built its views, after
+its two sign-off runs had passed, and its build and logs went with it. R93
+repeated R90 on a new machine, from a fresh clone of the same commit with
+an empty build folder, and ended with exit 0 in 120 minutes, with the same
+final DEFs and sign-off figures. That machine was shut down in turn while
+the release runs S59 and S60 ran on R93's build and the CI pre-test R94
+ran beside them; none of the three gave a verdict, and R93's build went
+with it. R95 repeated R93 on the next machine, from a fresh clone of
+commit ``2b4cf5c``, whose design files are those of ``a5e2c3c``, with an
+empty build folder, and ended with exit 0 in 125 minutes, with the same
+final DEFs and sign-off figures. R96 is the CI pre-test of the same commit.
 
 2 Sign-off runs
 ===============
@@ -222,4 +245,56 @@ listed below with the layout each judged.
                  passed and 3 not applicable, faults 8 of 8, 19 of 19
                  figures equal to the record of S43, in 66 minutes
                  (record eco1)
+   S46   \-      mutants of ``maggiore_tr`` on release 1.3's bench: 26 of
+                 30 with 21 set aside, 18 of 20 (record mutants)
+   S47   \-      ``make ci-mutants``, the four configurations on release
+                 1.3's bench: as S46 in each (record mutants)
+   S48   \-      as S47 with the hold and reset checks and the typed clamp
+                 table: as S46 in each (record mutants)
+   S49   \-      as S47 on release 1.3.1's bench: as S46 in each (record
+                 mutants)
+   S50   R92     mutant step of the CI pre-test: as S49 (record mutants)
+   S51   R90     ECO 1 at grade 1450 in ``make signoff``, release 1.3.1:
+                 SIGNOFF PASS, 30 checks passed and 4 not applicable;
+                 figures recorded, equal to S42's (record mutants)
+   S52   R90     ECO 1 at grade 1500, as S51: SIGNOFF PASS, 30 checks passed and 4 not applicable;
+                 figures recorded, equal to S43's (record mutants)
+   S53   R91     grade 1450 on release 1.2's layout in ``make
+                 signoff-release-1.2``: SIGNOFF PASS, 30 checks passed and
+                 4 not applicable, 18 of 18 figures equal to the record
+                 (record mutants)
+   S54   R91     grade 1500, as S53: SIGNOFF PASS, 30 checks passed and 4
+                 not applicable (record mutants)
+   S55   R90     ECO 1 at grade 1450, release, from a clone of
+                 ``a5e2c3c`` on R90's build: no verdict, since the
+                 machine was shut down during the run (record mutants)
+   S56   R90     ECO 1 at grade 1500, release, as S55: no verdict, for
+                 the same reason (record mutants)
+   S57   R93     ECO 1 at grade 1450 in ``make signoff``, as S51:
+                 SIGNOFF PASS, 30 checks passed and 4 not applicable;
+                 figures recorded, equal to S51's (record mutants)
+   S58   R93     ECO 1 at grade 1500, as S57: SIGNOFF PASS, 30 checks
+                 passed and 4 not applicable; figures recorded, equal to
+                 S52's (record mutants)
+   S59   R93     ECO 1 at grade 1450, release, from a clone of
+                 ``a5e2c3c`` on R93's build: no verdict, since the
+                 machine was shut down during the run (record mutants)
+   S60   R93     ECO 1 at grade 1500, release, as S59: no verdict, for
+                 the same reason (record mutants)
+   S61   R95     ECO 1 at grade 1450 in ``make signoff``, as S57:
+                 SIGNOFF PASS, 30 checks passed and 4 not applicable;
+                 figures recorded, equal to S57's (record mutants)
+   S62   R95     ECO 1 at grade 1500, as S61: SIGNOFF PASS, 30 checks
+                 passed and 4 not applicable; figures recorded, equal to
+                 S58's (record mutants)
+   S63   R96     mutant step of the CI pre-test: as S49 (record mutants)
+   S64   R95     ECO 1 at grade 1450, release, from a clone of
+                 ``2b4cf5c`` on R95's build: SIGNOFF PASS, 31 checks
+                 passed and 3 not applicable, faults 8 of 8, record 19
+                 of 19 items passed, in 77 minutes
+                 (record mutants)
+   S65   R95     ECO 1 at grade 1500, release, as S64: SIGNOFF PASS, 31
+                 checks passed and 3 not applicable, faults 8 of 8, record
+                 19 of 19 items passed, in 77 minutes
+                 (record mutants)
    ====  ======  ===========================================================
