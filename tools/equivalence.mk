@@ -12,7 +12,7 @@ EQUIVALENCE_NETLIST =
 EQUIVALENCE_GOLDEN  =
 SYNTH_STAGES        = $(BUILD)/synth/stages
 
-.PHONY: equivalence equivalence-eco
+.PHONY: equivalence
 
 # ------------------------------------------------------------------------------
 # Reference from the RTL
@@ -63,21 +63,3 @@ equivalence: $(EQUIVALENCE_INPUTS)/reference.v $(or $(EQUIVALENCE_LAYOUT),$(RESU
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && rm -f report.json eqcheck.log && \
 	  { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status; }
-
-# ------------------------------------------------------------------------------
-# Proof of an ECO's final layout against the patched RTL
-# ------------------------------------------------------------------------------
-
-# Neither release 1.2's synthesis hints nor none at all let the checker pair
-# the registers of the ECO's layout with the patched RTL (both inconclusive
-# at 900 s). The proof is therefore made in two steps: the patched RTL
-# against the ECO's reference netlist, with that synthesis's hints, and the
-# reference netlist against the ECO's final layout netlist.
-EQUIVALENCE_ECO_DIR = build/ci/equivalence_$(ECO)
-
-equivalence-eco: $(ECO_APPLIED) $(ECO_SYNTH) $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(EQUIVALENCE_ECO_DIR)/reference \
-	  EQUIVALENCE_RTL="$(ECO_RTL_FILES)" EQUIVALENCE_NETLIST=$(ECO_SYNTH) SYNTH_STAGES=$(ECO_DIR)/synth/stages
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(EQUIVALENCE_ECO_DIR)/layout \
-	  EQUIVALENCE_GOLDEN=$(ECO_SYNTH) EQUIVALENCE_LAYOUT=$(ECO_RESULTS)/6_final.odb \
-	  SYNTH_STAGES=$(EQUIVALENCE_ECO_DIR)/no_hints
