@@ -26,17 +26,3 @@ GRADE_DESIGN_1500 = design_1500.json
 # The layout is built at one grade and signed off at all of them.
 LAYOUT_GRADE ?= 1500
 export SAMPLE_PERIOD = $(SAMPLE_PERIOD_$(LAYOUT_GRADE))
-
-# ------------------------------------------------------------------------------
-# ECO 1 at every grade
-# ------------------------------------------------------------------------------
-
-# Each grade's ECO configuration and design description are written from the
-# grade's own by make grade-files, with the ECO's limits, layout and patched
-# sources, so that the two cannot drift apart.
-ECO_CONFIG_1450 = signoff/maggiore_tr_eco1.toml
-ECO_CONFIG_1500 = signoff/maggiore_tr_1500_eco1.toml
-ECO_CONFIGS     = $(foreach grade,$(GRADES),$(ECO_CONFIG_$(grade)))
-
-ECO_DESIGN_1450 = design_eco1.json
-ECO_DESIGN_1500 = design_1500_eco1.json

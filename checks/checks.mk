@@ -20,19 +20,11 @@ CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CHECK_STAGE ?= 6_final
 CHECK_TOP    = maggiore_tr
 
-# The layout variant is base, release 1.2's layout, or an ECO on it, whose
-# checks read the patched sources and its own reference netlist and keep
-# their results apart. The scan stitch is the base layout's in both.
-LAYOUT_VARIANT ?= base
-ifeq ($(LAYOUT_VARIANT),base)
+# The layout variant names the flow's results folder of the layout checked.
+LAYOUT_VARIANT      ?= base
 CHECK_BUILD          = build/checks
 CHECK_SOURCES        = .
 CHECK_SYNTH_NETLIST ?= build/flow/synth/maggiore_tr.v
-else
-CHECK_BUILD          = build/checks_$(LAYOUT_VARIANT)
-CHECK_SOURCES        = build/$(LAYOUT_VARIANT)/src
-CHECK_SYNTH_NETLIST ?= build/$(LAYOUT_VARIANT)/synth/maggiore_tr.v
-endif
 CHECK_FLOW_RESULTS ?= build/flow/results/asap7/maggiore_tr/$(LAYOUT_VARIANT)
 CHECK_FLOW_LOGS    ?= build/flow/logs/asap7/maggiore_tr/base
 CHECK_RTL_DIR      ?= $(CHECK_SOURCES)/rtl
@@ -50,6 +42,12 @@ CHECK_GATED_MIN_PCT  = 90
 CHECK_IDLE_MAX_PCT   = 15
 CHECK_SINGLE_MAX_PCT = 60
 CHECK_SCAN_CHAINS    = 16
+
+# Own power goals of release 1.4, by grade
+CHECK_STDCELL_MAX_1450 = 44.3
+CHECK_STDCELL_MAX_1500 = 45.9
+CHECK_CLOCK_GAP_MAX    = 0.5
+CHECK_SRAM_IDLE_MAX    = 1.5
 
 # ------------------------------------------------------------------------------
 # Kit views
@@ -109,7 +107,7 @@ $(CHECK_STITCH_LOG): $(CHECK_FLOW_LOGS)/3_1_place_gp_skip_io.log
 	cp $< $@
 
 .PHONY: own-checks check-vt-mix check-gating check-gating-synth check-gating-layout \
-        check-power check-power-ratios check-power-grades check-loop-latency check-reset-known check-reset-known-rtl \
+        check-power check-power-ratios check-power-goals check-power-grades check-loop-latency check-reset-known check-reset-known-rtl \
         check-reset-known-synth check-scan-shift
 
 own-checks: check-vt-mix check-gating check-power-grades check-loop-latency check-reset-known check-scan-shift
@@ -197,11 +195,21 @@ check_power_ratios = tclsh checks/power_ratios.tcl $(CHECK_POWER_DIR) $(CHECK_ID
   > $(CHECK_POWER_DIR)/ratios.log 2>&1; \
   $(VERDICT) power_ratios $(CHECK_POWER_DIR)/ratios.log $$? $(CHECK_RECORD)
 
+check_power_goals = tclsh checks/power_goals.tcl $(CHECK_POWER_DIR) $(CHECK_STDCELL_MAX_$(CHECK_GRADE)) \
+  $(CHECK_CLOCK_GAP_MAX) $(CHECK_SRAM_IDLE_MAX) > $(CHECK_POWER_DIR)/goals.log 2>&1; \
+  $(VERDICT) power_goals $(CHECK_POWER_DIR)/goals.log $$? $(CHECK_RECORD)
+
 check-power: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER_DIR)/$(run).result)
-	@$(check_power_ratios)
+	@status=0; \
+	$(check_power_ratios) || status=1; \
+	$(check_power_goals) || status=1; \
+	exit $$status
 
 check-power-ratios:
 	@$(check_power_ratios)
+
+check-power-goals:
+	@$(check_power_goals)
 
 # The power ratios at the bench period of every grade. The layout copy and
 # the cell models are made here first, since a make of each grade would
@@ -259,29 +267,6 @@ check-scan-shift: $(CHECK_SCAN_NETLIST) $(CHECK_STITCH_LOG) $(CHECK_CELL_MODELS)
 	  $(VERDICT) scan_shift $(CHECK_BUILD)/scan_shift/chains.log $$? $(CHECK_RECORD)
 
 # ------------------------------------------------------------------------------
-# Start of an ECO: the final DEF of the release that it changes
-# ------------------------------------------------------------------------------
-
-CHECK_BASE_DEF ?= build/flow/maggiore_tr_final.def
-CHECK_BASE_MD5 ?=
-
-check-base-layout:
-	@mkdir -p $(CHECK_BUILD)/base_layout
-	@{ if [ -z "$(CHECK_BASE_MD5)" ]; then \
-	    echo "FAIL  base_layout  no checksum given for $(CHECK_BASE_DEF)"; \
-	  elif [ ! -f $(CHECK_BASE_DEF) ]; then \
-	    echo "FAIL  base_layout  $(CHECK_BASE_DEF) is missing"; \
-	  else \
-	    sum=$$(md5sum < $(CHECK_BASE_DEF) | cut -d' ' -f1); \
-	    if [ "$$sum" = "$(CHECK_BASE_MD5)" ]; then \
-	      echo "PASS  base_layout  $(CHECK_BASE_DEF) has MD5 $$sum, the release's"; \
-	    else \
-	      echo "FAIL  base_layout  $(CHECK_BASE_DEF) has MD5 $$sum, not the release's $(CHECK_BASE_MD5)"; \
-	    fi; \
-	  fi; } > $(CHECK_BUILD)/base_layout/base_layout.log 2>&1; \
-	  $(VERDICT) base_layout $(CHECK_BUILD)/base_layout/base_layout.log $$? $(CHECK_RECORD)
-
-# ------------------------------------------------------------------------------
 # Deliberate faults: each check must fail on its bad input
 # ------------------------------------------------------------------------------
 
@@ -329,12 +314,13 @@ fault-power-input: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER_DIR)/$(run).r
 	sh tests/faults/power_idle_activity.sh $(CHECK_FAULT_POWER)
 	$(call power_report,idle,$(CHECK_FAULT_POWER)/idle.saif,$(CHECK_FAULT_POWER)/idle.result)
 
-# RTL copies with a patch applied
+# RTL copies with a patch applied. A patch whose change is already in the
+# sources stops here rather than being taken as reversed.
 $(CHECK_FAULTS)/%/rtl: tests/faults/%.patch $(CHECK_RTL)
 	rm -rf $@
 	mkdir -p $(@D)
 	cp -r $(CHECK_RTL_DIR) $@
-	cd $(@D) && patch -s -p1 < $(CURDIR)/$<
+	cd $(@D) && patch -s --forward -p1 < $(CURDIR)/$<
 
 # Each fault target passes when its check fails with its own FAIL line
 .PHONY: own-checks-faults fault-vt-mix fault-gating fault-power fault-loop-latency \

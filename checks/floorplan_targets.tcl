@@ -66,13 +66,13 @@ lassign [dict get $settings NOTCH_AREA] notch_left notch_bottom notch_right notc
 
 set passed 0
 set failed 0
-# A target whose name is the key of a row in signoff/pending, a listed miss
+# A target whose name is the key of a row in signoff/open_items, a listed miss
 # of the project's own, is reported as pending where it fails and does not
 # fail the check. A listed target that passes fails, because its row must
 # then be removed.
 set pending {}
-if {[file exists $root/signoff/pending]} {
-  set file [open $root/signoff/pending]
+if {[file exists $root/signoff/open_items]} {
+  set file [open $root/signoff/open_items]
   foreach line [split [read $file] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -90,10 +90,10 @@ proc verdict {ok name detail} {
   if {$name in $pending} {
     if {$ok} {
       incr failed
-      puts "FAIL  $name  $detail, but signoff/pending lists it as a miss"
+      puts "FAIL  $name  $detail, but signoff/open_items lists it as a miss"
     } else {
       incr listed
-      puts "PENDING  $name  $detail (listed in signoff/pending)"
+      puts "PENDING  $name  $detail (listed in signoff/open_items)"
     }
   } elseif {$ok} {
     incr passed

@@ -18,6 +18,9 @@ module maggiore_tr_model
   output logic [1:0]  det_valid
 );
 
+  // rounded sums behind det_data, before the output saturation
+  int rounded_data [2];
+
   // --------------------------------------------------------------------------
   // Units
   // --------------------------------------------------------------------------
@@ -59,6 +62,7 @@ module maggiore_tr_model
     cycle         = 0;
     det_data      = 16'd0;
     det_valid     = 2'b00;
+    rounded_data  = '{0, 0};
     reset_registers();
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = -1;
@@ -183,8 +187,9 @@ module maggiore_tr_model
 
     if (cycle >= trace_from && cycle <= trace_to)
       trace();
-    det_valid <= equalizer.det_valid;
-    det_data  <= equalizer.det_data;
+    det_valid    <= equalizer.det_valid;
+    det_data     <= equalizer.det_data;
+    rounded_data <= equalizer.det_rounded;
     cycle++;
   end
 

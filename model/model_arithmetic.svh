@@ -16,6 +16,17 @@ class model_arithmetic;
     return value;
   endfunction
 
+  // symmetric range, so that the most negative code is never given
+  static function int saturate_symmetric(int value, int bits);
+    int high;
+    high = (1 <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high)
+      return -high;
+    return value;
+  endfunction
+
   // nearest, ties away from zero
   static function int round_shift(int value, int shift);
     int magnitude;

@@ -25,12 +25,17 @@ class model_equalizer;
   int       samples_b   [RING][MAX_TAPS + 1];
   int       sum0        [RING];
   int       sum1        [RING];
+  int       rounded0    [RING];
+  int       rounded1    [RING];
   int       z0          [RING];
   int       z1          [RING];
   bit       updates     [RING];
   bit       cancelled   [RING];
   int       sign0       [RING];
   int       sign1       [RING];
+  int       changed     [RING];
+  int       full_sign0  [RING];
+  int       full_sign1  [RING];
   int       shift_a     [RING];
   int       shift_b     [RING];
 
@@ -41,6 +46,12 @@ class model_equalizer;
   logic [15:0] det_data;
   logic [1:0]  det_valid;
   bit          busy;
+  int          det_rounded [2];
+
+  // Applied updates against those that a full range of -128..+127 would give: lanes with another error sign,
+  // and updates that move some tap by another step.
+  longint      changed_sign_updates;
+  longint      changed_step_updates;
 
   function new(int taps_per_reader);
     taps = taps_per_reader;
@@ -60,6 +71,10 @@ class model_equalizer;
     det_data    = 16'd0;
     det_valid   = 2'b00;
     busy        = 0;
+    det_rounded = '{0, 0};
+
+    changed_sign_updates = 0;
+    changed_step_updates = 0;
   endfunction
 
   function logic [255:0] tap_word(bit reader);
@@ -79,6 +94,23 @@ class model_equalizer;
     end
   endfunction
 
+  // the error sign that a full range of -128..+127 would give
+  function int full_range_sign(int rounded, int level);
+    int z;
+    z = model_arithmetic::saturate(rounded, 8);
+    return model_arithmetic::sign_of(decide(z, level) - z);
+  endfunction
+
+  // step of tap j from one pair's samples, with its own signs or with those of a full range
+  function int step_of(int slot, int samples [MAX_TAPS + 1], int j, int shift, bit full_range);
+    int term;
+    if (full_range)
+      term = full_sign0[slot] * samples[1 + j] + full_sign1[slot] * samples[j];
+    else
+      term = sign0[slot] * samples[1 + j] + sign1[slot] * samples[j];
+    return model_arithmetic::round_shift(term, shift);
+  endfunction
+
   function int decide(int z, int level);
     if (z > (level >> 1))
       return level;
@@ -96,6 +128,7 @@ class model_equalizer;
     int term;
     int step_a;
     int step_b;
+    bit other_step;
 
     // reset drops every pair in flight
     if (reset) begin
@@ -143,11 +176,14 @@ class model_equalizer;
     // decision and error signs of the pair whose outputs are on the port in this cycle
     slot = (cycle - 6) % RING;
     if (cycle >= 6 && held[slot] && presented[slot] == cycle - 6) begin
-      sign0[slot]   = model_arithmetic::sign_of(decide(z0[slot], level) - z0[slot]);
-      sign1[slot]   = lanes[slot][1] ? model_arithmetic::sign_of(decide(z1[slot], level) - z1[slot]) : 0;
-      shift_a[slot] = acquire ? int'(mu_a[3:0]) : int'(mu_a[7:4]);
-      shift_b[slot] = acquire ? int'(mu_b[3:0]) : int'(mu_b[7:4]);
-      updates[slot] = adapt && number[slot] >= taps / 2 && !cancelled[slot];
+      sign0[slot]      = model_arithmetic::sign_of(decide(z0[slot], level) - z0[slot]);
+      sign1[slot]      = lanes[slot][1] ? model_arithmetic::sign_of(decide(z1[slot], level) - z1[slot]) : 0;
+      full_sign0[slot] = full_range_sign(rounded0[slot], level);
+      full_sign1[slot] = lanes[slot][1] ? full_range_sign(rounded1[slot], level) : 0;
+      changed[slot]    = int'(sign0[slot] != full_sign0[slot]) + int'(sign1[slot] != full_sign1[slot]);
+      shift_a[slot]    = acquire ? int'(mu_a[3:0]) : int'(mu_a[7:4]);
+      shift_b[slot]    = acquire ? int'(mu_b[3:0]) : int'(mu_b[7:4]);
+      updates[slot]    = adapt && number[slot] >= taps / 2 && !cancelled[slot];
     end
 
     // taps for the next cycle, a load first, else the update of the pair presented nine cycles ago
@@ -157,7 +193,12 @@ class model_equalizer;
     if (load_before[1])
       load(1, load_word_b);
     if (cycle >= 9 && held[slot] && presented[slot] == cycle - 9 && updates[slot] && !cancelled[slot]) begin
+      other_step = 0;
       for (int j = 0; j < taps; j++) begin
+        if (step_of(slot, samples_a[slot], j, shift_a[slot], 0) != step_of(slot, samples_a[slot], j, shift_a[slot], 1))
+          other_step = 1;
+        if (step_of(slot, samples_b[slot], j, shift_b[slot], 0) != step_of(slot, samples_b[slot], j, shift_b[slot], 1))
+          other_step = 1;
         term = sign0[slot] * samples_a[slot][1 + j] + sign1[slot] * samples_a[slot][j];
         if (!load_before[0])
           wa[j] = model_arithmetic::saturate(wa[j] + model_arithmetic::round_shift(term, shift_a[slot]), 14);
@@ -165,6 +206,8 @@ class model_equalizer;
         if (!load_before[1])
           wb[j] = model_arithmetic::saturate(wb[j] + model_arithmetic::round_shift(term, shift_b[slot]), 14);
       end
+      changed_sign_updates += changed[slot];
+      changed_step_updates += other_step ? 1 : 0;
     end
     if (cycle >= 9 && held[slot] && presented[slot] == cycle - 9)
       held[slot] = 0;
@@ -181,16 +224,19 @@ class model_equalizer;
       for (int j = 0; j < taps; j++)
         total += (wa[j] >>> 2) * samples_a[slot][j] + (wb[j] >>> 2) * samples_b[slot][j];
       sum1[slot] = total;
-      z0[slot] = model_arithmetic::saturate(model_arithmetic::round_shift(sum0[slot], 10), 8);
-      z1[slot] = model_arithmetic::saturate(model_arithmetic::round_shift(sum1[slot], 10), 8);
+      rounded0[slot] = model_arithmetic::round_shift(sum0[slot], 10);
+      rounded1[slot] = model_arithmetic::round_shift(sum1[slot], 10);
+      z0[slot]       = model_arithmetic::saturate_symmetric(rounded0[slot], 8);
+      z1[slot]       = model_arithmetic::saturate_symmetric(rounded1[slot], 8);
     end
 
     // detector port in the next cycle
     slot      = (cycle - 5) % RING;
     det_valid = 2'b00;
     if (cycle >= 5 && held[slot] && presented[slot] == cycle - 5 && number[slot] >= taps / 2) begin
-      det_valid = lanes[slot];
-      det_data  = {z1[slot][7:0], z0[slot][7:0]};
+      det_valid   = lanes[slot];
+      det_data    = {z1[slot][7:0], z0[slot][7:0]};
+      det_rounded = '{rounded0[slot], rounded1[slot]};
     end
 
     busy = 0;
