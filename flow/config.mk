@@ -125,6 +125,10 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
+# The unit gates at the root are swapped to this cell before the tree is
+# built.
+export UNIT_GATE_CELL = ICGx4_ASAP7_75t_L
+
 # SRAM clock pins go on the register tree at this many ps before the mean
 # register arrival at the fast corner.
 export SRAM_CLOCK_LEAD = 40

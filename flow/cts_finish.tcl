@@ -37,10 +37,11 @@ estimate_parasitics -placement
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a clock buffer of its own beside its clock pins. The buffer
+# Each SRAM gets a clock buffer of its own beside its clock pins, and each
+# tap-set store has its own clock gate moved there instead. The buffer or gate
 # is fed from the subtree of the net that the pins came from, at the net that
 # brings the pins nearest the mean register arrival at the fast corner less
-# the lead. The eight nets whose drivers come nearest by an estimate of
+# the lead, the gate's own delay counted. The eight nets whose drivers come nearest by an estimate of
 # 0.3 ps a micron of distance are tried in turn.
 set lead   $::env(SRAM_CLOCK_LEAD)
 set target [expr {[mean_clock_arrival clk_sample fast] - $lead}]
@@ -53,26 +54,34 @@ foreach inst_name $macros {
   set inst  [$block findInst $inst_name]
   set pins  {}
   set roots {}
+  set gate  ""
   foreach entry $::sram_clock_pins {
-    lassign $entry name pin_name net_name
+    lassign $entry name pin_name net_name held_gate
     if {$name ne $inst_name} continue
     lappend pins [$inst findITerm $pin_name]
     lappend roots $net_name
+    set gate $held_gate
   }
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
 
-  # Buffer just outside the pin edge, legalized later
+  # Buffer, or the macro's own clock gate, just outside the pin edge,
+  # legalized later
   set outward [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set buffer  [odb::dbInst_create $block $buffer_master ${inst_name}_clock_buffer]
-  set output  [odb::dbNet_create $block ${inst_name}_clock]
-  $output setSigType CLOCK
+  if {$gate ne ""} {
+    set buffer [$block findInst $gate]
+    set buffer_input [$buffer findITerm CLK]
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master ${inst_name}_clock_buffer]
+    set output [odb::dbNet_create $block ${inst_name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      $pin connect $output
+    }
+    set buffer_input [$buffer findITerm A]
+  }
   $buffer setLocation [expr {$pin_x + $outward * round(3.0 * $unit)}] $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $output
-  foreach pin $pins {
-    $pin connect $output
-  }
-  set buffer_input [$buffer findITerm A]
 
   set candidates {}
   set queue [list [$block findNet [lindex $roots 0]]]
@@ -90,38 +99,39 @@ foreach inst_name $macros {
         }
       }
     }
-    if {$driver eq ""} {
-      set driver_pin [get_ports clk_sample]
-      set box [[lindex [[$block findBTerm clk_sample] getBPins] 0] getBBox]
-      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-      set driver_pin [get_pins $driver]
-      lassign [$driver_inst getLocation] driver_x driver_y
-    }
+    # The port's own net is driven from outside the block, and a long branch
+    # on it delays the whole tree, so it is never a candidate.
+    if {$driver eq ""} continue
+    set driver_pin [get_pins $driver]
+    lassign [$driver_inst getLocation] driver_x driver_y
     set arrival [clock_arrival $driver_pin fast]
     if {$arrival eq ""} continue
     set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($unit)}]
     lappend candidates [list [expr {abs($arrival + 0.3 * $distance + 15.0 - $target)}] $net $distance]
   }
 
+  # A gate's delay is not the buffer's, so more nets are tried for a gate.
+  # A branch that delays the registers' mean arrival pays for the delay.
+  set tried [expr {$gate ne "" ? 12 : 8}]
+  set mean_before [mean_clock_arrival clk_sample fast]
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tried - 1}]] {
     lassign $candidate cost net distance
     $buffer_input connect $net
     estimate_parasitics -placement
     set arrival [clock_arrival [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]] fast]
+    set mean_delay [expr {max(0.0, [mean_clock_arrival clk_sample fast] - $mean_before)}]
     $buffer_input disconnect
     if {$arrival eq ""} continue
-    set miss [expr {abs($arrival - $target)}]
+    set miss [expr {abs($arrival - $target) + $mean_delay}]
     if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $net $arrival $distance]
+      set best [list $miss $net $arrival $distance $mean_delay]
     }
   }
-  lassign $best miss net arrival distance
+  lassign $best miss net arrival distance mean_delay
   $buffer_input connect $net
-  puts [format "Clock plan: %s on %s, %.1f ps at fast, %.1f um" \
-    $inst_name [$net getName] $arrival $distance]
+  puts [format "Clock plan: %s on %s, %.1f ps at fast, %.1f um, mean arrival %.1f ps later" \
+    $inst_name [$net getName] $arrival $distance $mean_delay]
 }
 
 global_connect

@@ -8,6 +8,31 @@ set unit  [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk_sample] getNet]
 
 # ------------------------------------------------------------------------------
+# Tap-set gates held out of the tree
+# ------------------------------------------------------------------------------
+
+# A gate whose output clocks macros alone (the tap-set stores) keeps its
+# macros' early clock. Its clock pin is taken off here and fed after the tree is
+# built from the net that brings the macro to the early target, so that no
+# buffer of the tree builder sits between the gate and the macro.
+set ::tapset_gates {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  set macro_pins 0
+  set other_pins 0
+  foreach term [[$gated getNet] getITerms] {
+    if {$term eq $gated} continue
+    if {[[[$term getInst] getMaster] isBlock]} { incr macro_pins } else { incr other_pins }
+  }
+  if {$macro_pins == 0 || $other_pins > 0} continue
+  set clock_pin [$inst findITerm CLK]
+  dict set ::tapset_gates [$inst getName] [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+}
+puts "Clock plan: [dict size $::tapset_gates] macro clock gates held out: [dict keys $::tapset_gates]"
+
+# ------------------------------------------------------------------------------
 # Unit gates at the root
 # ------------------------------------------------------------------------------
 
@@ -31,15 +56,19 @@ lassign $::env(NOTCH_AREA) notch_left notch_bottom notch_right notch_top
 set gate_start  [expr {$::env(INNER_CORNER_KEEPOUT) + 1.0}]
 set gate_x0     [expr {round(($notch_right + $gate_start) * $unit)}]
 set gate_y0     [expr {round(($notch_top + $gate_start) * $unit)}]
+# Each unit gate drives its unit's whole subtree, which the tree builder may
+# hang on it as several long branches, so the gate gets a strong cell.
+set unit_gate_master [[ord::get_db] findMaster $::env(UNIT_GATE_CELL)]
 set index 0
 foreach inst $unit_gates {
+  $inst swapMaster $unit_gate_master
   set column [expr {$index / 2}]
   set row    [expr {$index % 2}]
   $inst setLocation [expr {$gate_x0 + $column * $gate_step_x}] [expr {$gate_y0 + $row * $gate_step_y}]
   $inst setPlacementStatus PLACED
   incr index
 }
-puts "Clock plan: [llength $unit_gates] unit gates placed at the root"
+puts "Clock plan: [llength $unit_gates] unit gates placed at the root as $::env(UNIT_GATE_CELL)"
 
 detailed_placement
 
@@ -50,6 +79,8 @@ detailed_placement
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well apart from the registers. Their clock pins are taken off here and hung
 # on the register tree after it is built, at a point about 40 ps early.
+# A macro behind a held gate stays on the gate's output, and the gate's old
+# net stands in as the net that its clock came from.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -57,7 +88,17 @@ foreach inst [$block getInsts] {
     if {[[$pin getMTerm] getSigType] ne "CLOCK" && [[$pin getMTerm] getName] ni {clk wclk rclk}} continue
     set net [$pin getNet]
     if {$net eq "NULL"} continue
-    lappend ::sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [$net getName]]
+    set gate ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [dict exists $::tapset_gates [[$term getInst] getName]]} {
+        set gate [[$term getInst] getName]
+      }
+    }
+    if {$gate ne ""} {
+      lappend ::sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [dict get $::tapset_gates $gate] $gate]
+      continue
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [$net getName] ""]
     $pin disconnect
   }
 }

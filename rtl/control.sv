@@ -462,6 +462,7 @@ module control #(
 
   tapset_ram u_tapset_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_a),
     .write      (ram_write_a),
     .address    (ram_address_a),
@@ -471,6 +472,7 @@ module control #(
 
   tapset_ram u_tapset_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_b),
     .write      (ram_write_b),
     .address    (ram_address_b),
