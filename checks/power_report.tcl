@@ -154,12 +154,15 @@ set total  [group_total $groups Total]
 set macro  [group_total $groups Macro]
 set pad    [group_total $groups Pad]
 set cells  [expr {$total - $macro - $pad}]
+set clock  [group_total $groups Clock]
+set sequential    [group_total $groups Sequential]
+set combinational [group_total $groups Combinational]
 
 set file [open $result w]
-puts $file [format "workload %s stdcell_mw %.4f macro_mw %.4f total_mw %.4f window_ns %.1f nets %.1f parasitics %s corner %s netlist %s" \
+puts $file [format "workload %s stdcell_mw %.4f macro_mw %.4f total_mw %.4f window_ns %.1f nets %.1f parasitics %s corner %s netlist %s clock_mw %.4f sequential_mw %.4f combinational_mw %.4f" \
               $workload [expr {$cells * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}] \
               [expr {$duration * $unit_seconds * 1e9}] $coverage [expr {$spef eq "" ? "none" : [file tail $spef]}] \
-              $corner [file tail $netlist]]
+              $corner [file tail $netlist] [expr {$clock * 1e3}] [expr {$sequential * 1e3}] [expr {$combinational * 1e3}]]
 close $file
 puts [format "power_%s: standard cells %.3f mW, macros %.3f mW, total %.3f mW" \
         $workload [expr {$cells * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}]]

@@ -12,7 +12,7 @@ design  = "design.json"
 # Layout
 # ------------------------------------------------------------------------------
 
-# Release 1.2's layout, its synthesized netlist and its project checks
+# The layout, its synthesized netlist and its project checks
 [vars]
 variant = "base"
 results = "build/flow/results/asap7/maggiore_tr/base"
@@ -34,3 +34,17 @@ vars = { SAMPLE_PERIOD = "689.6" }
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/maggiore_tr_scan_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Own goals of release 1.4
+# ------------------------------------------------------------------------------
+
+# Power recovery: full-load power at most 93.0 mW, and hold at FF kept at
+# 5 ps or more.
+[[goal]]
+figure = "power_mw"
+max    = 93.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
