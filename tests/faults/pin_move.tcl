@@ -11,7 +11,7 @@ set text [read $file]
 close $file
 
 set start [string first "PIN adc_a_data\[0\]" $text]
-set at [string first "RECT" $text $start]
+set at [string first " RECT " $text $start]
 set end [string first ";" $text $at]
 set rect [string range $text $at $end]
 lassign [regexp -all -inline {[-0-9.]+} $rect] x1 y1 x2 y2
