@@ -1,8 +1,26 @@
 // ============================================================================
-// clock_gate_cell.sv  Behavioural model of the kit clock gate
+// clock_gate_cell.sv  Behavioural models of the kit clock gates
 // ============================================================================
 
 module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module ICGx4_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
