@@ -147,8 +147,10 @@ estimate_parasitics -placement
 # registers that are more than the bound late at the slow corner are taken,
 # by the leaf net that clocks them, onto a buffer of their own beside them.
 # The buffer is fed from the net above that leaf which brings them nearest the
-# mean, never across a gate or an odd number of inverters. A group that no
-# net brings nearer stays as it was.
+# mean, never across a gate or an odd number of inverters, and never more
+# than the bound before the mean, since extraction later puts such a group
+# about 20 ps earlier still (R101). A group that no net brings nearer stays
+# as it was.
 set bound     $::env(PORT_CLOCK_BOUND)
 set slow_mean [mean_clock_arrival clk_sample slow]
 
@@ -234,7 +236,7 @@ dict for {leaf names} $groups {
     estimate_parasitics -placement
     set trial [group_arrival $names]
     $buffer_input disconnect
-    if {abs($trial - $slow_mean) < [lindex $best 0]} {
+    if {abs($trial - $slow_mean) < [lindex $best 0] && $trial >= $slow_mean - $bound} {
       set best [list [expr {abs($trial - $slow_mean)}] $net $trial]
     }
   }

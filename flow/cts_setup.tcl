@@ -8,6 +8,19 @@ set unit  [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk_sample] getNet]
 
 # ------------------------------------------------------------------------------
+# Fences opened to the tree
+# ------------------------------------------------------------------------------
+
+# Reader B's fence keeps other cells out, and the tree's buffers join no
+# group, so the tree builder left reader B's subtree outside it: three times
+# reader A's buffers and six times its clock wire (R97). From here on the
+# fence only holds its own cells in.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+  puts "Clock plan: region [$region getName] opened to other cells"
+}
+
+# ------------------------------------------------------------------------------
 # Tap-set gates held out of the tree
 # ------------------------------------------------------------------------------
 
