@@ -223,6 +223,22 @@ check-power-grades: $(CHECK_POWER_NETLIST) $(CHECK_POWER_SPEF) $(CHECK_CELL_MODE
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Power by unit, SRAM and clock subtree
+# ------------------------------------------------------------------------------
+
+# Each workload's activity of the power check, split by unit, at every grade
+.PHONY: power-units
+power-units: $(foreach grade,$(GRADES),$(foreach run,$(CHECK_POWER_RUNS),$(CHECK_BUILD)/power/$(grade)/$(CHECK_STAGE)/$(run).units))
+
+$(CHECK_BUILD)/power/%.units: $(CHECK_BUILD)/power/%.saif $(CHECK_BUILD)/power/%.result checks/power_units.tcl
+	POWER_WORKLOAD=$(notdir $*) POWER_NETLIST=$(CHECK_POWER_NETLIST) POWER_SPEF=$(CHECK_POWER_SPEF) \
+	  POWER_DEF=$(CHECK_LAYOUT).def POWER_ACTIVITY=$< POWER_REFERENCE=$(CHECK_BUILD)/power/$*.result POWER_UNITS=$@ \
+	  POWER_TOP=$(CHECK_TOP) POWER_SCOPE=tb/dut POWER_CORNER=$(CHECK_POWER_CORNER) POWER_SDC=constraints/maggiore_tr_func.sdc \
+	  SAMPLE_PERIOD=$(SAMPLE_PERIOD_$(firstword $(subst /, ,$*))) POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(CHECK_TYPICAL_LIBS)" \
+	  $(CHECK_TIMEOUT) $(CHECK_OPENROAD) checks/power_units.tcl > $(basename $@).units.log 2>&1 \
+	  || { grep "^FAIL" $(basename $@).units.log || tail -5 $(basename $@).units.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Loop latency, on the RTL of timing_recovery
 # ------------------------------------------------------------------------------
 
