@@ -22,7 +22,12 @@ requirements, that section of the plan and the sign-off command's rules for
 frozen layouts, equivalence, the lock and mutants. Cases 26 to 29 come
 from the analysis of the mutant check's survivors for release 1.3.1, in
 which each survivor was simulated as a hand mutant and input sequences were
-aimed at it. The plan was corrected as the fix column says, and each
+aimed at it. Cases 30 to 32 come from a review of the plan of release 1.4's
+power recovery, by one reviewer who was given the requirements, that
+section of the plan, the RTL, specification and integration notes of
+release 1.3 and the tap-set macro's Liberty. Case 33 is a weakness of the
+bench found in release 1.3.1's mutant analysis, which is listed while the
+bench is locked. The plan was corrected as the fix column says, and each
 finding names the testbench run or flow run that covers it.
 
 2 Findings
@@ -307,3 +312,47 @@ and its cover. Bench runs are named by their ``+test`` argument.
        case on each lane.
      - bench ``tables`` of the ECO configurations; fails on the model and
        RTL both saturating at -126, at -128 or at +126
+   * - 30
+     - A clock gate of its own takes away the tap-set macros' early clock.
+       A buffer hung under the gate arrives 10 ps early to 40 ps late at
+       FF, and in a store the 224 changing bits of ``tap_word`` then fail
+       hold at the macros' write-data pins, so 528 input pins would need
+       hold buffers in the write-word bands.
+     - serious
+     - Each gate is moved beside its macro's clock pin after the tree is
+       built, and its clock pin is fed from the register-tree net that
+       brings the macro's clock pin nearest the mean arrival less 40 ps at
+       FF, the gate's delay counted and no net being the port's own. The
+       enable is timed at SS against that edge. A report of hold at FF on
+       every input pin of both macros accepts the stage.
+     - ``make tapset-hold`` (FF hold of all 528 pins, with both macros'
+       clock arrivals) and sign-off's hold at FF at both grades
+   * - 31
+     - Folding ECO 1 into ``rtl/`` breaks ``make signoff``: the base layout
+       no longer matches the DEF that the ECO starts from, and the patch,
+       applied again in batch mode, is taken as reversed and backs the
+       clamp out of the ECO's copies of RTL, model and bench together.
+     - minor
+     - ``make signoff`` builds and judges the new layout with the two
+       grades' configurations only. The ECO's files and configurations
+       leave the tree, and releases 1.3.1, 1.3 and 1.2 are built from
+       their own commit. Patches are applied with ``--forward``.
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone (R103)
+   * - 32
+     - The hand-off of release 1.4 is more than a new timing model and
+       GDS: the new gates change the netlist, the tree changes the mean
+       clock arrivals that the hand-off SDCs build into their port delays,
+       and the grid's share of the IR drop moves.
+     - minor
+     - Every view is delivered new. Only the abstract's pins and the pin
+       table stay release 1.3's, which ``make views-compare`` checks.
+     - ``make views`` and ``make views-compare`` in R103
+   * - 33
+     - The bench's slip run depends on the simulator's seed: its weak
+       inverted read fails on the RTL under seeds 7 and 9 of 1 to 12, and a
+       gate-level run that reseeds the bench can fail the same way.
+     - low
+     - None while the bench is locked for the power recovery. The weakness
+       is listed in the README, and a gate-level failure from one of those
+       starts is kept and named with its start.
+     - no run: the bench is unchanged

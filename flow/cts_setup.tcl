@@ -8,16 +8,25 @@ set unit  [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk_sample] getNet]
 
 # ------------------------------------------------------------------------------
-# Fences opened to the tree
+# Fences removed before the tree
 # ------------------------------------------------------------------------------
 
 # Reader B's fence keeps other cells out, and the tree's buffers join no
 # group, so the tree builder left reader B's subtree outside it: three times
-# reader A's buffers and six times its clock wire (R97). From here on the
-# fence only holds its own cells in.
+# reader A's buffers and six times its clock wire (R97). An inclusive fence
+# still kept the buffers out, and leaf nets reached 50 um into it with clock
+# slews of 66 ps at TT (R102). Reader B's cells are placed by now, so the
+# fence is removed before the tree is built.
 foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
-  puts "Clock plan: region [$region getName] opened to other cells"
+  set name [$region getName]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  puts "Clock plan: region $name removed"
 }
 
 # ------------------------------------------------------------------------------
