@@ -187,6 +187,33 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_repaired.odb $(STAMPS)/port_skew.su
 	grep -E "^Port skew (before|after): .*(worst|mean)|registers moved" $(BUILD)/logs/port_skew_eco.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Size and threshold recovery, as a trial on a copy of the database that
+# goes to the fill cells. SLVT cells whose every path keeps more than
+# RECOVERY_SETUP_MARGIN ps of setup slack at SS on the stage's own
+# extraction go back to their LVT twins, batch by batch, where hold keeps
+# RECOVERY_HOLD_MARGIN ps at every corner and no slew or capacitance limit
+# is newly broken. The margin is the own goal of 10 ps at grade 1500, the
+# 2.5 ps by which sign-off read paths of release 1.2's layout below this
+# extraction, and 1.5 ps. The stage is not yet in the flow's chain.
+VIEW_LIBS_tt          = $(call corner_libs,TT)
+RECOVERY_SETUP_MARGIN = 14
+RECOVERY_HOLD_MARGIN  = 5
+RECOVERY_BATCH        = 256
+RECOVERY_DIR          = $(BUILD)/recovery_trial
+
+.PHONY: recovery-trial
+recovery-trial: $(RESULTS)/5_2_route.odb flow/power_recovery.tcl
+	mkdir -p $(RECOVERY_DIR)
+	LAYOUT_IN=$< LAYOUT_OUT=$(RECOVERY_DIR)/5_2_route_recovered.odb LAYOUT_SDC=$(FUNC_SDC) \
+	  SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" TYPICAL_LIBS="$(VIEW_LIBS_tt)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" RECOVERY_DIR=$(RECOVERY_DIR) \
+	  RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) \
+	  RECOVERY_BATCH=$(RECOVERY_BATCH) \
+	  $(LAYOUT_SCRIPT) flow/power_recovery.tcl > $(RECOVERY_DIR)/power_recovery.log 2>&1 \
+	  || (tail -20 $(RECOVERY_DIR)/power_recovery.log; exit 1)
+	grep -E "^Power recovery (before|after|PASS)|^Power recovery: (returned|refused)" $(RECOVERY_DIR)/power_recovery.log
+
 # ------------------------------------------------------------------------------
 # Final database, reports and GDS
 # ------------------------------------------------------------------------------
