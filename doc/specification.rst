@@ -1357,7 +1357,14 @@ open.
 
 The controller and the register unit have group gates of their own. The
 tap word and the loaded gains are clocked only at the two capture edges of
-a load and of a store. The executor's command, configuration, staging and
+a load and of a store. Each tap-set macro has a gate of its own inside
+``tapset_ram``, enabled by the macro's chip-enable register
+(``ram_enable_a`` or ``ram_enable_b``), so the macro is clocked only at the
+edge of its access in a load, a store or a register-port command. The
+macro's Liberty charges its clock pin on every edge whether or not it is
+enabled, 3.9 mW a macro at 1.45 GHz, which the gate saves outside those
+edges. Read data are taken in the cycle after the access, as before, and
+the macro holds them until its next edge. The executor's command, configuration, staging and
 answer registers are clocked only while an access executes, and the port's
 data registers only while ``reg_req`` is high or an access waits. Their
 control state, the sticky status and the input registers run on the
@@ -1777,18 +1784,35 @@ unit gates of section 6.1, the controller's tap-word gate and the register
 executor's busy gate, are set before the tree is built in two rows that
 start 1 um beyond the inner-corner keep-out, at x 75.52 um and y 75.52 and
 76.06 um, 1.62 um apart along a row, so that every unit's subtree starts at
-the root. Group gates are placed by the placer next to the registers that
+the root. Each is an ICGx4 from release 1.4 on, because the tree builder
+may hang several long branches on a unit gate, and one ICGx1 took 132 ps
+into its unit's tree (R98). The tap-set gates, which are also on the root
+net, are held out of the tree as described below. Reader B's placement
+region (section 8.2) is removed before the tree is built, once its cells
+are placed. The tree's buffers join no group, so with the region in place
+reader B's subtree was built from outside it, with three times reader A's
+buffers and six times its clock wire (R97), and an inclusive region still
+kept the buffers out (R102). Group gates are placed by the placer next to the registers that
 they drive. The tree builder then buffers the root net and the output of
 every gate, with the sinks clustered. clk_reg enters on the north edge and
 has a tree of its own for the register port and its gated data registers.
 
 The SRAM clock pins are taken off their nets before the tree is built, so
 that the tree builder does not give the macros a tree of their own. After
-the tree each macro gets a BUFx4f of its own beside its clock pins, fed from
-the subtree of the gate that clocked it, so that a macro still stops with
-its unit. Of the nets in that subtree, the one that brings the macro's clock
-pin nearest the mean register arrival at FF less 40 ps is taken, each
-candidate being timed in turn. The early clock gives the macro inputs part
+the tree each table and elastic buffer gets a BUFx4f of its own beside its
+clock pins, fed from the subtree of the gate that clocked it, so that a
+macro still stops with its unit. Each tap-set macro is clocked through a
+clock gate of its own (``u_control.u_tapset_a.u_gate`` and
+``u_tapset_b.u_gate``), enabled by the register that drives the macro's
+chip enable, so that the macro sees a clock edge only in the cycle of its
+access (section 6.1). The gate's clock pin is taken off the root net before
+the tree is built, and after the tree the gate is moved beside its macro's
+clock pin and takes the buffer's place. Of the nets in the subtree, the one
+that brings the macro's clock pin nearest the mean register arrival at FF
+less 40 ps is taken, each candidate being timed in turn with the buffer's
+or the gate's own delay. The port's own net is never taken, because a long
+branch on it delays the whole tree (R99), and a candidate that moves the
+mean register arrival later is charged that delay. The early clock gives the macro inputs part
 of their 50 ps hold and costs the address paths into the macros the same
 setup. The elastic buffers' unit gates are themselves late in the tree, so
 those two macros are clocked near the mean, and their input hold is met by
@@ -1800,7 +1824,9 @@ fan-in of an output (clocks, resets, scan_en and test_mode aside) that the
 tree clocks more than 10 ps after the mean at SS are taken, by the leaf net
 that clocks them, onto a BUFx4f of their own beside them. The buffer is fed
 from the net above that leaf which brings them nearest the mean, never
-across a gate or an odd number of inverters. Moving such registers onto
+across a gate or an odd number of inverters, and never more than 10 ps
+before the mean, because extraction puts such a group about 20 ps earlier
+again (R101). Moving such registers onto
 upper nets directly, without the buffer, left clock pins with a slew of
 204 ps at TT against the limit of 60 ps (S17).
 
@@ -1851,8 +1877,35 @@ arrivals after the tree, on placement parasitics, are listed below.
    u_aligner elastic buffer B          262.0            148.3
    ==================================  ===============  ===============
 
-The SRAM clock pins were aimed at 106.3 ps at FF, 40 ps before the mean
-register arrival of 146.3 ps when they were connected, and the steps that
+The tree of release 1.4 (run R106) is listed below in the same way. The
+tap-set macros are now clocked through their own gates, and reader B's
+region is removed before the tree.
+
+.. table:: Clock arrival after the tree, run R106 (ps)
+
+   ==================================  ===============  ===============
+   Sinks                               SS               FF
+   ==================================  ===============  ===============
+   clk_sample registers, mean          243.9            140.9
+   u_tr_a table 0 / table 1            216.7 / 217.7    118.2 / 119.2
+   u_tr_b table 0 / table 1            177.4 / 177.4    98.6 / 98.5
+   u_control tap set A, own gate       238.2            118.9
+   u_control tap set B, own gate       220.5            117.5
+   u_aligner elastic buffer A          236.5            129.4
+   u_aligner elastic buffer B          229.3            130.1
+   ==================================  ===============  ===============
+
+In R106 the SRAM clock pins were aimed at 91.2 ps at FF, 40 ps before the
+mean of 131.2 ps when they were connected, and the steps that followed
+moved the mean to 140.9 ps. The tap-set macros end 22 and 23 ps before the
+mean at FF, short of the aim, because the nets that would bring them
+earlier are the root's first levels, 40 to 120 um away, where a branch of
+that length delays the whole tree. On the extracted layout the FF hold of
+every one of their 528 input pins is 20.6 ps or more (``make
+tapset-hold``, R105, whose DEF R106 rebuilt).
+
+In R72 the SRAM clock pins were aimed at 106.3 ps at FF, 40 ps before the
+mean register arrival of 146.3 ps when they were connected, and the steps that
 follow moved that mean to 152.6 ps. The tables and tap sets end 32 to 47 ps
 before the mean at FF. The elastic buffers' unit gates are themselves late
 in the tree, and the nearest nets tried left buffer A's clock 13 ps and
@@ -1978,7 +2031,29 @@ not. Each is listed below with its bound.
    single-reader standard-cell power   at most 60% of full load
    loop latency                        at most 8 cycles, phase to update
    four-state reset                    no control output unknown after reset
+   tap-set input hold at FF            every one of the 528 pins at 0 ps or more
+   abstract pins and pin table         equal to release 1.3's
    ==================================  ===========================================
+
+Release 1.4 adds the power recovery's own goals, each at both grades on the
+one layout. Full-load power, setup and hold are sign-off's figures, set as
+goals in each grade's configuration. The others come from the project's
+power check at TT with the bench's activity.
+
+.. table:: Own goals of release 1.4
+
+   ==========================================  ===============  ===============
+   Goal                                        Grade 1450       Grade 1500
+   ==========================================  ===============  ===============
+   full-load power (sign-off's figure)         at most 93.0 mW  at most 95.5 mW
+   standard cells at full load                 at most 44.3 mW  at most 45.9 mW
+   reader B alone's clock network against A's  within 0.5 mW    within 0.5 mW
+   SRAM power at idle                          at most 1.5 mW   at most 1.5 mW
+   worst setup slack at SS                     0 ps or more     +10 ps or more
+   worst hold slack at FF                      +5 ps or more    +5 ps or more
+   ==========================================  ===============  ===============
+
+The standard-cell goals are 7% below release 1.3's 47.7 mW and 49.3 mW.
 
 10 Speed grades
 ===============

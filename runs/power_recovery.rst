@@ -385,3 +385,256 @@ layout and activity files in place, shown here for reader B at grade 1450::
 ``SAMPLE_PERIOD`` is the grade's clk_sample period (666.6 ps for grade
 1500), ``POWER_DEF`` defaults to the netlist's name with ``.def``, and
 ``POWER_REFERENCE`` is optional.
+
+2 Tap-set clock gates
+=====================
+
+Each tap-set macro is clocked through a ``clock_gate`` of its own inside
+``tapset_ram``, enabled by the chip-enable register (``ram_enable_a`` or
+``ram_enable_b``), with ``scan_en`` as its test enable. The bench and the
+model are unchanged, and every bench run passed on the new RTL (S66:
+``lock``, ``design`` and ``bench``, 16 of 16 items). A hand mutant that
+ties the gate's enable low fails the bench's ``tapset`` run with 9,452
+failures (first at 12,909 ns, a stored set read back as unknown), where the
+RTL passes it.
+
+The gate's clock pin is taken off the root net before the tree is built,
+and after the tree the gate is moved beside its macro's clock pin, in the
+place of the BUFx4f that release 1.3 put there, and fed from the net of the
+register tree that brings the macro's clock pin nearest the mean register
+arrival at FF less 40 ps. The runs that set this up are listed below, each
+built at 666.6 ps in four threads, with the flow's own slack after the
+port-skew stage (SS setup and FF hold, on its extraction).
+
+.. table:: Runs of the tap-set gates and the clock tree (flow figures)
+
+   ====  ==============================================  =========  ========  ==============================
+   Run   Change                                          Setup      Hold      Result
+   ====  ==============================================  =========  ========  ==============================
+   R98   tap-set gates held out and fed after the tree   -24.6      -13.0     mean arrival 316 ps at SS;
+                                                                              one ICGx1 unit gate took
+                                                                              132 ps into its unit's tree
+   R99   unit gates swapped to ICGx4                     +12.1      +10.4     tap set B's gate hung on the
+                                                                              port's own net, 137 um away;
+                                                                              whole tree 60 ps later
+   R100  port's own net never a candidate, and a         +8.8       +8.9      S67, S68; reader B alone's
+         candidate charged for delaying the mean                              clock 2.87 mW over reader A's
+   R101  reader B's region made inclusive at the tree    +10.2      -17.9     port-skew stage broke hold
+                                                                              moving 9 early ADC captures
+   R102  port groups never pulled more than 10 ps        +10.0      +9.2      S69: clock-pin slew 66 ps at
+         before the mean                                                      TT on 51 pins of reader B
+   R105  reader B's region removed at the tree           +11.2      +8.5      S71: slack and clocks pass
+   ====  ==============================================  =========  ========  ==============================
+
+The first start of R98 held out every gate whose output reached a macro,
+which took the unit gates of both readers and both aligner sides out of the
+tree, and was stopped after the tree's repair read -1,182 ps. The rule is
+now a gate whose output clocks macros alone, which holds the two tap-set
+gates.
+
+The FF hold report of the 528 input pins of both macros (``make
+tapset-hold``, with sign-off's 5% OCV and the macros' 10% derate) on R105's
+final database, whose DEF R106 rebuilt with the same SHA-256, reads::
+
+   mean register arrival 138.1 ps
+   clock u_control.u_tapset_a.u_macro/clk 126.2 ps (mean -11.9), driven by
+     u_control.u_tapset_a.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+   clock u_control.u_tapset_b.u_macro/clk 120.1 ps (mean -18.0), driven by
+     u_control.u_tapset_b.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+   PASS  tapset_hold  528 tap-set input pins at FF, worst hold slack 20.6 ps
+     at u_control.u_tapset_a.u_macro/addr_in[0], 0 below 0 ps
+
+The report was seen to fail when its bound was raised to 25 ps (4 pins
+below it). The gates miss the aim of 40 ps before the mean: the macros sit
+on the outer edges 40 to 120 um from any net of the root tree, and the
+nets near enough to bring them earlier are the root's first levels, on
+which a branch of that length delays the whole tree. Their hold needs no
+buffer all the same, with 20.6 ps to spare at FF, where release 1.3's
+buffered clocks gave -4.4 ps by the same report on R97 (sign-off, which
+times the macro pins against their Liberty, passed both). Sign-off's hold
+at FF on those pins (S69 on R102) was 18.7 ps at worst, and the gates'
+enables kept 228.6 ps of setup at SS against the early edge.
+
+SRAM power at idle fell from 8.89 mW (R97) to 1.09 mW, and the tap-set
+macros draw 0.13 mW each at full load, against 4.03 mW (S68, S70).
+
+3 Reader B's clock network
+==========================
+
+Section 1.5 traces reader B's extra 2.4 mW to its placement region, which
+kept the tree's buffers outside reader B's registers. From R105 on the
+region is removed once placement is done, before the tree is built, and
+both readers' trunks are built alike: three leaf nets of 32 sinks under
+one more buffer, where R97 had 153 leaf nets and 211 buffers under
+reader B's unit gate against 42 and 69 under reader A's. The subtree table
+of R106 follows from the power check.
+
+.. table:: Clock network in the one-reader workloads, power check (mW, TT)
+
+   =====  =========================  ==============  ==============  ======
+   Grade  Layout                     Reader A alone  Reader B alone  Gap
+   =====  =========================  ==============  ==============  ======
+   1450   release 1.3 (R97)          2.933           5.333           +2.40
+   1450   R100 (region in place)     2.906           5.775           +2.87
+   1450   R102 (region inclusive)    2.742           3.712           +0.97
+   1450   R106 (region removed)      2.798           3.329           +0.53
+   1500   R106 (region removed)      2.890           3.439           +0.55
+   =====  =========================  ==============  ==============  ======
+
+The gap is 0.53 mW at grade 1450 and 0.55 mW at grade 1500, just over the
+goal of 0.5 mW. The remainder was not analysed in this work.
+
+4 Size and threshold recovery
+=============================
+
+``flow/power_recovery.tcl`` runs on the routed, repaired database that goes
+to the fill cells. It extracts the wires with the kit's rules, reads the
+mission-mode constraints at 666.6 ps with sign-off's 5% OCV and the
+macros' 10% derate, and times SS, FF and TT together. SLVT cells whose
+every path has more than the margin M of setup slack go back to their LVT
+twins (same footprint, no wire changes) in batches of 256, most slack
+first. After each batch every timing end must keep M, or what it had if
+less, hold must keep 5 ps at every corner, and no slew or capacitance limit
+may be newly broken; a batch that breaks setup loses its cells on the
+failing paths, which are then tried alone. Clock-tree cells, clock gates,
+port registers and dont_touch cells are left alone, and the ends of port
+paths keep their own slack. The stage extracts again at the end, checks
+every bound, and writes the database only on PASS.
+
+The margin was read on release 1.2's routed database of R97, where
+sign-off's setup slack at grade 1500 fell up to 2.5 ps below this
+extraction on internal ends (reader A's lane 0 multipliers). With M = 10
+ps the stage kept 10.0 ps on its own figures, and sign-off read 7.86 ps,
+short of the own goal of 10 ps. M is therefore 10 ps, plus 2.5 ps, plus
+1.5 ps for the spread of that gap after the swaps, so 14 ps. On that
+database the stage returned 10,298 cells to LVT (SLVT 29.3% to 11.2%), and
+sign-off read +12.34 ps of setup at grade 1500 and +35.34 ps at grade 1450
+after it, with hold at FF unchanged at +9.22 ps. It was seen to fail: 408
+SLVT cells on the 50 worst paths swapped after its trials gave -92.87 ps
+at the final check, which failed the run with exit 1 and wrote no
+database, and the same cells passed off as slack-rich before the trials
+were taken back by the batch check (35 of 384 stayed in LVT).
+
+Downsizing was tried and is not in the stage. Every smaller drive that the
+flow allows has another width and other pins, so each change needs its
+nets routed again. Of 6,182 candidates at M = 10 ps, 3,584 were downsized
+and their 6,812 nets routed again without violation, but the router also
+moved 669 untouched nets and 9 clock nets, among them the clk_sample root,
+the end slacks moved by -17 to +27 ps, and the worst fell to 5.9 ps on a
+path with no resized cell. The gain over the threshold swaps was 0.3% of
+the power at TT, which does not pay for that. The layout tool's own power
+recovery in its timing repair resized 3,931 cells and then took the whole
+repair back as saving no area.
+
+On release 1.4's routed database (R105, whose DEF R106 rebuilt), ``make
+recovery-trial`` (run R108, 2 minutes 23 seconds at four threads) gave::
+
+   Power recovery before: SLVT 15982 of 55999 cells (28.54%)
+   Power recovery before: worst setup 11.16 ps (SS), worst hold 8.53 ps
+     (FF 8.53, TT 14.04, SS 22.31)
+   Power recovery: SLVT to LVT, 15934 candidates, 9613 kept, 8375 tried
+     alone, 20 fell to the margin before their trial, 139 s
+   Power recovery: refused: setup 6321, hold 0, slew 0, other 0
+   Power recovery after: SLVT 6369 of 55999 cells (11.37%)
+   Power recovery after: worst setup 11.27 ps (SS), worst hold 8.53 ps
+   Power recovery after: TT leakage 1.1427 mW (standard cells 0.1115),
+     total 370.713 mW (internal 212.745, switching 156.825)
+   Power recovery PASS
+
+With the default activity at TT the internal power fell 4.0% (221.5 to
+212.7 mW) and the standard cells' leakage 39%. The stage is not yet in the
+flow's chain, so R106 and its sign-off runs are without it. The bench's
+activity, sign-off and the views on the recovered layout were not run.
+
+5 Results of release 1.4's layout
+=================================
+
+R106 built the layout in ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit ``f8b018f`` with an empty build folder, to the same
+final DEF as R105 (SHA-256 ``8a46ec13...``), and signed it off at both
+grades (S72, S73). Each run failed its own goal on full-load power and
+passed every other check::
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 93.483 (at most 93)
+   SIGNOFF FAIL maggiore_tr (not signed off): 27 passed; failed: goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail power_mw: 95.975 (at most 95.5)
+   SIGNOFF FAIL maggiore_tr_1500 (not signed off): 27 passed; failed:
+   goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Sign-off's figures are listed below against release 1.3's (S57 and S58 on
+R93).
+
+.. table:: Sign-off figures, release 1.3 and release 1.4
+
+   ================================  ===============  ===============  ===============  ===============
+   Figure                            1450, rel. 1.3   1450, R106       1500, rel. 1.3   1500, R106
+   ================================  ===============  ===============  ===============  ===============
+   full-load power (mW)              103.6            93.48            106.4            95.98
+   standard cells (mW)               47.7             44.98            \-               46.44
+   sequential / combinational        14.5 / 25.5      14.55 / 24.99    \-               15.03 / 25.78
+   clock network (mW)                7.6              5.44             \-               5.62
+   SRAM, Liberty and 2 mW a macro    56.1             48.50            \-               49.54
+   setup at SS (ps)                  +40.5            +41.2            +17.5            +18.2
+   hold at FF (ps)                   +9.2             +8.9             +9.2             +8.9
+   port skew, clk_sample, SS (ps)    24.1             19.8             24.1             19.8
+   clock skew (ps)                   80.7             68.9             80.7             68.9
+   IR drop, VDD                      1.69%            1.69%            1.74%            1.74%
+   ================================  ===============  ===============  ===============  ===============
+
+Release 1.3's standard-cell split is the one that the plan gives for grade
+1450. Its worst path at grade 1500 in S73 runs from
+``u_equalizer.u_half_b.u_history.g_gate[1].slice[57]`` into the group
+adders (+18.2 ps), and its worst hold at FF from ``u_tr_a.history[1]`` to a
+scan input (+8.9 ps), as in S69 and S71.
+
+The power check of R106 gives the figures below, by unit and workload at
+grade 1450.
+
+.. table:: Power by unit at grade 1450, release 1.3 (R97) and release 1.4 (R106), mW at TT
+
+   ==============================  =============  =============  =============  =============
+   Unit                                Full load           Idle       Reader A       Reader B
+   Run                                R97   R106     R97   R106     R97   R106     R97   R106
+   ==============================  =============  =============  =============  =============
+   u_tr_a                           4.263  4.229   0.074  0.073   4.264  4.230   0.073  0.071
+   u_tr_b                           4.391  4.204   0.072  0.064   0.071  0.063   4.389  4.203
+   u_aligner.u_side_a               0.412  0.406   0.002  0.002   0.422  0.414   0.002  0.002
+   u_aligner.u_side_b               0.470  0.437   0.002  0.002   0.002  0.002   0.470  0.437
+   u_aligner.rest                   4.352  4.192   0.028  0.027   0.622  0.639   3.097  2.944
+   u_equalizer.u_half_a            11.759 11.627   0.110  0.103  11.887 11.761   0.109  0.102
+   u_equalizer.u_half_b            13.087 13.347   0.111  0.111   0.114  0.113  11.362 11.591
+   u_equalizer.u_output             1.040  1.076   0.003  0.004   0.818  0.810   0.477  0.509
+   u_control                        0.189  0.192   0.187  0.187   0.187  0.188   0.185  0.184
+   u_registers                      0.053  0.052   0.153  0.152   0.053  0.052   0.053  0.052
+   other                            0.008  0.007   0.007  0.007   0.007  0.007   0.008  0.007
+   clock tree and gates             4.513  3.591   0.267  0.216   1.858  1.799   3.024  2.129
+   SRAM macros                     40.061 32.260   8.887  1.088  24.447 16.645  24.447 16.645
+   ==============================  =============  =============  =============  =============
+
+The tap-set gates take 7.80 mW off the SRAM macros in every workload. The
+clock tree and gates lose 0.92 mW at full load and 0.90 mW with reader B
+alone, where reader B's subtree is now built among its registers. Reader B
+alone's standard cells fall from 25.55 to 23.44 mW, reader A alone's stay
+at 21.37 and 21.09 mW. The equalizer's half B draws 0.26 mW more at full
+load, with its trunk of 92 buffers against half A's 72.
+
+6 What failed or was not checked
+================================
+
+* Full-load power misses its goal at both grades by 0.48 mW.
+* The standard cells miss their goal by 1.0 mW at grade 1450 and 1.1 mW
+  at grade 1500 (own check), and reader B's clock network its goal by 0.03
+  and 0.05 mW.
+* The threshold recovery stage is not in the flow's chain. Its trial on
+  R106's layout (R108) was judged on its own extraction only.
+* The global route leaves 4 tracks of overflow after its first pass and 2
+  after the repair (router log, R106), against 0 in release 1.2's route.
+* The RTL changes of step 4 of the plan (data that toggles while its valid
+  is low, glitching in the multiplier arrays) were not made. Sign-off's
+  activity has no cell delays, so glitching is not in its figure.
+* The release runs were not made.
+

@@ -112,6 +112,17 @@ stage does not give. Area is standard-cell area from the stage's database.
    R94   ECO 1         CI pre-test, cut off                  \-         \-         \-        \-        \-     \-        mutants
    R95   ECO 1         R93 again on a new machine            +17.5      0          +9.2      0 tr      0      \-        mutants
    R96   ECO 1         CI pre-test, clean clone, empty HOME  \-         \-         \-        0 tr      0      \-        mutants
+   R97   ECO 1         release 1.3.1 rebuilt, baseline       \-         \-         \-        0 tr      \-     \-        power_recovery
+   R98   final         tap-set gates, fed after the tree     -24.6      \-         -13.0     6 tr      \-     \-        power_recovery
+   R99   final         unit gates ICGx4                      +12.1      0          +10.4     3 tr      \-     \-        power_recovery
+   R100  final         no SRAM branch on the port's net      +13.6      0          +8.5      13 tr     \-     \-        power_recovery
+   R101  final         reader B's region inclusive           +10.2      0          -17.9     5 tr      \-     \-        power_recovery
+   R102  final         port groups not pulled early          +17.3      0          +8.7      2 tr      \-     \-        power_recovery
+   R103  final         R102 in ``make signoff``, stopped     \-         \-         \-        \-        \-     \-        power_recovery
+   R104  final         CI pre-test of R102, stopped          \-         \-         \-        \-        \-     \-        power_recovery
+   R105  final         reader B's region removed             +18.2      0          +8.9      2 tr      \-     \-        power_recovery
+   R106  final         R105 again in ``make signoff``        +18.2      0          +8.9      2 tr      0      63.4      power_recovery
+   R107  final         CI pre-test, clean clone, empty HOME  \-         \-         \-        2 tr      0      \-        power_recovery
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -153,6 +164,14 @@ with it. R95 repeated R93 on the next machine, from a fresh clone of
 commit ``2b4cf5c``, whose design files are those of ``a5e2c3c``, with an
 empty build folder, and ended with exit 0 in 125 minutes, with the same
 final DEFs and sign-off figures. R96 is the CI pre-test of the same commit.
+R97 to R107 are release 1.4's power recovery (``runs/power_recovery.rst``),
+built at 666.6 ps from the sources with ECO 1's clamp and the tap-set
+gates. Their overflow is the router's after the repair, read from its log
+(GRT-9010), and their first pass left 4 to 13 tracks. Slack of R98, R99
+and R101 is the port-skew stage's own extraction; of R100, R102 and R105
+sign-off's at grade 1500 (S67, S69, S71); of R106 sign-off's (S73). R103
+and R104 were stopped when S69 found the clock-pin slews of R102's layout
+over the limit. R106 rebuilt R105's final DEF with the same SHA-256.
 
 2 Sign-off runs
 ===============
@@ -297,4 +316,25 @@ listed below with the layout each judged.
                  checks passed and 3 not applicable, faults 8 of 8, record
                  19 of 19 items passed, in 77 minutes
                  (record mutants)
+   S66   RTL     lock, design and bench of the RTL with the tap-set gates:
+                 16 of 16 bench items passed (record power_recovery)
+   S67   R100    slack, electrical and clocks at grade 1500: pass, setup
+                 +13.6 ps, hold +8.5 ps (record power_recovery)
+   S68   R100    power and IR at grade 1450: 96.25 mW (record
+                 power_recovery)
+   S69   R102    slack, electrical and clocks at grade 1500: slack passes
+                 (+17.3, +8.7 ps), clocks fails on a clock-pin slew of
+                 66.1 ps at TT on 51 pins of reader B (record power_recovery)
+   S70   R102    power at grade 1450: 93.96 mW (record power_recovery)
+   S71   R105    slack and clocks at grade 1500: pass, setup +18.2 ps, hold
+                 +8.9 ps (record power_recovery)
+   S72   R106    grade 1450 in ``make signoff`` with ``--record``: SIGNOFF
+                 FAIL, 27 checks passed, goals failed on power_mw 93.483
+                 (at most 93) (record power_recovery)
+   S73   R106    grade 1500 in the same run: SIGNOFF FAIL, 27 checks
+                 passed, goals failed on power_mw 95.975 (at most 95.5)
+                 (record power_recovery)
+   S74   R107    mutant step of the CI pre-test: 26 of 30 and 18 of 20 at
+                 both grades, survivors as S72 and S73 (record
+                 power_recovery)
    ====  ======  ===========================================================
