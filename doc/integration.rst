@@ -17,9 +17,10 @@ south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R81, built by ``make signoff`` at 666.6 ps,
-and its sign-off runs, S37 at grade 1450 and S38 at grade 1500, unless it
-names another run.
+these notes is from layout run R106 of release 1.4, built by ``make
+signoff`` at 666.6 ps, and its sign-off runs, S72 at grade 1450 and S73 at
+grade 1500, unless it names another run. Release 1.4 is not signed off
+(section 10).
 
 2 Views
 =======
@@ -116,16 +117,20 @@ with the mean arrival of that corner added to an input delay and taken off
 an output delay. The mean arrivals do not depend on the grade and are
 listed below, and each grade's SDC applies its own period to the budgets.
 
-.. table:: Mean clock arrival at the registers, run R81 (ps)
+.. table:: Mean clock arrival at the registers, run R106 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      267.011     157.728
-   func        FF      150.963     92.098
-   scan_shift  SS      263.018     160.340
-   scan_shift  FF      149.134     89.024
+   func        SS      240.014     135.440
+   func        FF      138.141     78.314
+   scan_shift  SS      235.975     137.436
+   scan_shift  FF      131.573     81.418
    ==========  ======  ==========  ==========
+
+Release 1.3's were 267.011 and 150.963 ps for clk_sample in the mission
+mode (R81), so every port delay of the hand-off SDCs moves with the new
+tree.
 
 Each stand-alone SDC, read back in plain OpenSTA with only the views'
 netlist and SPEF and the kit's Liberty of its corner, gives the worst slacks
@@ -133,23 +138,23 @@ below (ps). The unconstrained endpoints of scan shift lie behind the clock
 gates, whose test enable holds at 1 in shift and through which OpenSTA
 passes no clock edge. Sign-off times them, and its scan-shift items pass.
 
-.. table:: Hand-off SDCs of R81, worst setup and hold slack (ps)
+.. table:: Hand-off SDCs of R106, worst setup and hold slack (ps)
 
    ==========  ======  ===============  ===============  =============
    Mode        Corner  Grade 1450       Grade 1500       Unconstrained
    ==========  ======  ===============  ===============  =============
-   func        SS      37.5 / 17.6      14.5 / 17.6      0
-   func        FF      191.0 / 9.3      179.5 / 9.3      0
-   scan_shift  SS      342.6 / 24.8     342.6 / 24.8     11,462
-   scan_shift  FF      343.5 / 12.0     343.5 / 12.0     11,462
+   func        SS      36.4 / 22.3      13.4 / 22.3      0
+   func        FF      196.4 / 8.5      184.9 / 8.5      0
+   scan_shift  SS      336.8 / 32.7     336.8 / 32.7     11,462
+   scan_shift  FF      341.3 / 11.4     341.3 / 11.4     11,462
    ==========  ======  ===============  ===============  =============
 
 Every port register is clocked within 5% of its clock's period of the mean
 (33.33 ps for clk_sample at grade 1500, 34.48 ps at grade 1450), as the
 budgets assume, and each scan chain ends on a register that is on a mission
-port path already (section 8). Sign-off reads a port skew of 24.1 ps at SS,
-21.9 ps at TT and 20.4 ps at FF for clk_sample, with none of its 64 port
-registers over, and at most 3.6 ps for clk_reg (S37, S38).
+port path already (section 8). Sign-off reads a port skew of 19.8 ps at SS,
+13.7 ps at TT and 11.7 ps at FF for clk_sample, with none of its 63 port
+registers over, and at most 3.6 ps for clk_reg (S72, S73).
 
 The two clocks are asynchronous to each other, and every path between them
 passes a synchronizer in the macro. ``scan_en`` and ``test_mode`` are held
@@ -166,34 +171,35 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R81 (mW)
+.. table:: Power of the workloads at TT, run R106 (mW)
 
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
    Workload                    Grade  Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     1450   8,280        14.47       25.54          7.64     47.65           40.06
-   Full load, both readers     1500   8,016        14.97       26.47          7.89     49.33           41.36
-   Idle, read gate low         1450   11,997       0.36        0.39           0.48     1.22            8.89
-   Idle, read gate low         1500   11,997       0.37        0.39           0.49     1.25            9.16
-   Reader A alone, B isolated  1450   3,105        7.11        11.32          2.93     21.37           24.45
-   Reader A alone, B isolated  1500   3,006        7.36        11.72          3.03     22.10           25.23
-   Reader B alone, A isolated  1450   3,105        7.37        12.85          5.33     25.55           24.45
-   Reader B alone, A isolated  1500   3,006        7.65        13.45          5.51     26.61           25.23
+   Full load, both readers     1450   8,280        14.54       25.23          5.57     45.33           32.26
+   Full load, both readers     1500   8,016        15.03       26.18          5.75     46.96           33.29
+   Idle, read gate low         1450   11,997       0.36        0.37           0.38     1.11            1.09
+   Idle, read gate low         1500   11,997       0.37        0.37           0.39     1.13            1.09
+   Reader A alone, B isolated  1450   3,105        7.15        11.13          2.80     21.08           16.65
+   Reader A alone, B isolated  1500   3,006        7.40        11.51          2.89     21.81           17.16
+   Reader B alone, A isolated  1450   3,105        7.39        12.72          3.33     23.43           16.65
+   Reader B alone, A isolated  1500   3,006        7.66        13.32          3.44     24.42           17.16
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.6% of full load at grade 1450 and 2.5% at
-grade 1500, and one reader 44.8% (A) or 53.6% and 53.9% (B), against the
-limits of 15% and 60%. Reader B alone draws 2.4 mW more in its clock
-network than reader A alone, where the two were within 0.3 mW in R62; the
-cause was not analysed. The SRAM figures are those of their typical
-Liberty views and are estimates.
+Idle standard-cell power is 2.4% of full load at both grades, and one
+reader 46.5% and 46.4% (A) or 51.7% and 52.0% (B), against the limits of
+15% and 60%. Reader B alone draws 0.53 mW (1450) and 0.55 mW (1500) more in
+its clock network than reader A alone, where release 1.3 drew 2.4 mW more
+(section 10). The tap-set macros draw their leakage only in idle, so the
+SRAMs' idle power fell from 8.89 to 1.09 mW. The SRAM figures are those of
+their typical Liberty views and are estimates.
 
 Sign-off's own power check takes the full-load window of the workload run
-and gives 103.6 mW at grade 1450 (S37) and 106.4 mW at grade 1500 (S38),
+and gives 93.48 mW at grade 1450 (S72) and 95.98 mW at grade 1500 (S73),
 the SRAM macros' Liberty power and the 2 mW per active macro that the
-requirements set included. Grade 1500's bench runs at 667.2 ps, whose
-edges miss the register clock's, and sign-off reads it as clk_sample at
-0.668 ns against the mode's 0.6666 ns.
+requirements set included (103.6 and 106.4 mW in release 1.3). Grade
+1500's bench runs at 667.2 ps, whose edges miss the register clock's, and
+sign-off reads it as clk_sample at 0.668 ns against the mode's 0.6666 ns.
 
 6 Static IR drop
 ================
@@ -205,16 +211,20 @@ full-load power of each grade. The worst drop of both rails is at elastic
 buffer B's SRAM. The drops and what remains of 3% for the chip grid are
 listed below.
 
-.. table:: Static IR drop of each rail at full load, run R81
+.. table:: Static IR drop of each rail at full load, run R106
 
    ======  =====  ==================  ===========================
    Rail    Grade  Macro's own drop    Remaining for the chip grid
    ======  =====  ==================  ===========================
    VDD     1450   1.69% (11.8 mV)     1.31% (9.2 mV)
    VSS     1450   1.57% (11.0 mV)     1.43% (10.0 mV)
-   VDD     1500   1.74% (12.2 mV)     1.26% (8.8 mV)
-   VSS     1500   1.61% (11.3 mV)     1.39% (9.7 mV)
+   VDD     1500   1.74% (12.1 mV)     1.26% (8.9 mV)
+   VSS     1500   1.61% (11.2 mV)     1.39% (9.8 mV)
    ======  =====  ==================  ===========================
+
+The split is that of release 1.3 within 0.1 mV. The macros count 2 mW
+each whether or not they are clocked, since a tap-set load can start in
+any read.
 
 7 Resets
 ========
@@ -263,16 +273,16 @@ mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
 listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R81
+.. table:: Scan chains, run R106
 
    ==========================  ==========  =====  =============
    Chains                      Clock       Flops  End to end
    ==========================  ==========  =====  =============
-   0, 5, 8                     clk_sample  405    inverting
-   1, 12                       clk_sample  404    non-inverting
-   2, 4, 10, 13                clk_sample  406    non-inverting
-   3, 7, 11, 14                clk_sample  407    inverting
-   6                           clk_sample  403    inverting
+   0, 1, 5                     clk_sample  405    inverting
+   2, 6, 8, 10, 12, 13         clk_sample  406    non-inverting
+   3, 11, 14                   clk_sample  407    inverting
+   4                           clk_sample  402    non-inverting
+   7                           clk_sample  404    non-inverting
    9                           clk_sample  401    inverting
    15                          clk_reg     127    inverting
    ==========================  ==========  =====  =============
@@ -295,8 +305,9 @@ cell moved and the pins, outline and clock tree kept (run R87, sign-off
 S42 and S43). The ports, their timing budgets, the register map and the
 latencies are those of release 1.2, and the sections above hold for it.
 
-``make signoff`` writes release 1.3's views into ``build/flow/views_eco1/``,
-with the same files and grade folders as release 1.2's. What differs from
+Release 1.3's views were written by ``make signoff`` of commit ``a5f5ae6``
+into ``build/flow/views_eco1/``, with the same files and grade folders as
+release 1.2's. What differs from
 release 1.2's views is listed below, as ``make views-compare`` found it.
 
 .. table:: Views of release 1.3 against release 1.2
@@ -332,3 +343,33 @@ The adapted taps, later outputs and tap sets stored at the end of a read
 at decision level 127 can differ from release 1.2, since an output of -127
 gives an error sign of 0 where -128 gave +1 (Maggiore-TR interface,
 section 2).
+
+10 Release 1.4
+==============
+
+Release 1.4 is a new layout of the same ports, registers and latencies as
+release 1.3, with ECO 1's clamp in the RTL and the power recovery of the
+design specification (sections 6.1 and 8.8). For chip integration the
+following changes against release 1.3:
+
+* The pins, the pin order and the outline are release 1.3's. ``make
+  views-compare`` holds the abstract's pin shapes, line by line, to an
+  extract of release 1.3's abstract (``tests/cases/pin_shapes_release_1_3.txt``,
+  written by ``checks/pin_shapes.tcl`` from run R97) and the views' pin
+  table to ``doc/pins.rst``. It fails on an abstract with one pin moved one
+  track (``make fault-pin-move``).
+* The netlist is new. It holds two more clock gates, one at each tap-set
+  macro, ICGx4 unit gates, a new clock tree and a new repair, so a
+  chip-level LVS against release 1.3's netlist would not match.
+* The abstract's obstructions follow the new placement and routing. Its
+  threshold-implant rectangles differ from release 1.3's.
+* The timing models, the SPEF and the GDS are new, and the hand-off SDCs
+  carry the new mean clock arrivals of section 4 in their port delays.
+* The power of every workload and the IR split between the macro and the
+  chip grid are new (sections 5 and 6).
+
+Release 1.4 is not signed off: sign-off of grade 1450 fails its own goal
+on full-load power (93.48 mW against 93.0 mW, S72), and the project's own
+power goals on the standard cells and on reader B's clock network are
+missed (the README lists each miss).
+
