@@ -75,6 +75,8 @@ INPUTS_route     = flow/global_route.tcl
 INPUTS_eco       = tools/routed_repair.tcl $(FUNC_SDC)
 INPUTS_port_skew = flow/port_skew_eco.tcl flow/global_route.tcl $(FUNC_SDC)
 COMMAND_port_skew = $(PORT_SKEW_BOUND) $(PORT_SKEW_SLACK_MARGIN)
+INPUTS_power_recovery  = flow/power_recovery.tcl $(FUNC_SDC)
+COMMAND_power_recovery = $(RECOVERY_SETUP_MARGIN) $(RECOVERY_HOLD_MARGIN) $(RECOVERY_BATCH)
 INPUTS_final     = flow/final_report.tcl
 INPUTS_views     = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_abstract  = flow/abstract.tcl
@@ -167,15 +169,15 @@ $(RESULTS)/5_2_route_repaired.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
 # Port registers more than PORT_SKEW_BOUND ps off the mean register arrival
 # at SS or FF, on extracted wires, are moved up or down the tree, each move
 # keeping PORT_SKEW_SLACK_MARGIN ps of setup and hold where the register had
-# that much. The result goes to the fill cells as 5_2_route.odb.
+# that much. The result goes to the threshold recovery.
 PORT_SKEW_BOUND        = 28
 PORT_SKEW_SLACK_MARGIN = 5
 PORT_SKEW_DIR          = $(BUILD)/port_skew
 config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_repaired.odb $(STAMPS)/port_skew.sum
+$(RESULTS)/5_2_route_port_skew.odb: $(RESULTS)/5_2_route_repaired.odb $(STAMPS)/port_skew.sum
 	mkdir -p $(PORT_SKEW_DIR)
-	LAYOUT_IN=$< LAYOUT_OUT=$(RESULTS)/5_2_route.odb LAYOUT_SDC=$(FUNC_SDC) \
+	LAYOUT_IN=$< LAYOUT_OUT=$@ LAYOUT_SDC=$(FUNC_SDC) \
 	  SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_DIR=flow ECO_DIR=$(PORT_SKEW_DIR) \
 	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
@@ -185,34 +187,32 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_repaired.odb $(STAMPS)/port_skew.su
 	  $(LAYOUT_SCRIPT) flow/port_skew_eco.tcl > $(BUILD)/logs/port_skew_eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/port_skew_eco.log; exit 1)
 	grep -E "^Port skew (before|after): .*(worst|mean)|registers moved" $(BUILD)/logs/port_skew_eco.log
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Size and threshold recovery, as a trial on a copy of the database that
-# goes to the fill cells. SLVT cells whose every path keeps more than
-# RECOVERY_SETUP_MARGIN ps of setup slack at SS on the stage's own
-# extraction go back to their LVT twins, batch by batch, where hold keeps
-# RECOVERY_HOLD_MARGIN ps at every corner and no slew or capacitance limit
-# is newly broken. The margin is the own goal of 10 ps at grade 1500, the
-# 2.5 ps by which sign-off read paths of release 1.2's layout below this
-# extraction, and 1.5 ps. The stage is not yet in the flow's chain.
+# SLVT cells whose every path keeps more than RECOVERY_SETUP_MARGIN ps of
+# setup slack at SS on the stage's own extraction go back to their LVT
+# twins, batch by batch, where hold keeps RECOVERY_HOLD_MARGIN ps at every
+# corner and no slew or capacitance limit is newly broken. The margin is the
+# own goal of 10 ps at grade 1500, the 2.5 ps by which sign-off read paths
+# of release 1.2's layout below this extraction, and 1.5 ps. No wire
+# changes. The result goes to the fill cells as 5_2_route.odb.
 VIEW_LIBS_tt          = $(call corner_libs,TT)
 RECOVERY_SETUP_MARGIN = 14
 RECOVERY_HOLD_MARGIN  = 5
 RECOVERY_BATCH        = 256
-RECOVERY_DIR          = $(BUILD)/recovery_trial
+RECOVERY_DIR          = $(BUILD)/power_recovery
 
-.PHONY: recovery-trial
-recovery-trial: $(RESULTS)/5_2_route.odb flow/power_recovery.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_port_skew.odb $(STAMPS)/power_recovery.sum
 	mkdir -p $(RECOVERY_DIR)
-	LAYOUT_IN=$< LAYOUT_OUT=$(RECOVERY_DIR)/5_2_route_recovered.odb LAYOUT_SDC=$(FUNC_SDC) \
+	LAYOUT_IN=$< LAYOUT_OUT=$(RESULTS)/5_2_route.odb LAYOUT_SDC=$(FUNC_SDC) \
 	  SLOW_LIBS="$(VIEW_LIBS_ss)" FAST_LIBS="$(VIEW_LIBS_ff)" TYPICAL_LIBS="$(VIEW_LIBS_tt)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" RECOVERY_DIR=$(RECOVERY_DIR) \
 	  RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) \
 	  RECOVERY_BATCH=$(RECOVERY_BATCH) \
-	  $(LAYOUT_SCRIPT) flow/power_recovery.tcl > $(RECOVERY_DIR)/power_recovery.log 2>&1 \
-	  || (tail -20 $(RECOVERY_DIR)/power_recovery.log; exit 1)
-	grep -E "^Power recovery (before|after|PASS)|^Power recovery: (returned|refused)" $(RECOVERY_DIR)/power_recovery.log
+	  $(LAYOUT_SCRIPT) flow/power_recovery.tcl > $(BUILD)/logs/power_recovery.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/power_recovery.log; exit 1)
+	grep -E "^Power recovery (before|after|PASS)|^Power recovery: (returned|refused)" $(BUILD)/logs/power_recovery.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------
 # Final database, reports and GDS
