@@ -563,7 +563,7 @@ grade-files-check:
 	exit $$status
 
 # Unconstrained endpoints, placement, supply nets, routing and slack of the
-# last stage reached, against signoff/pending
+# last stage reached, against signoff/open_items
 flow-gate:
 	mkdir -p $(FLOW_GATE_DIR)
 	GATE_DIR=$(CURDIR)/$(FLOW_GATE_DIR) GATE_PENDING=$(CURDIR)/signoff/open_items GATE_SDC=$(CURDIR)/$(FUNC_SDC) \

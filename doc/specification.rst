@@ -1565,7 +1565,7 @@ capacity, which keeps the cells around the tap-set write words from filling
 the tracks there (R28). The floorplan target is that no region exceeds 70%
 after placement, macros included, which the releases up to R62 met. In R72
 the west arm reaches 71.9%, although its global route ends without
-overflow. The miss is listed as open (``signoff/pending``), since three
+overflow. The miss is listed as open (``signoff/open_items``), since three
 attempts that met the target each lost routing or setup (record
 grade_1500). The table below gives the cells and area of each
 unit by region after placement, macros included.
@@ -1980,6 +1980,33 @@ S34 passes port skew on this layout, at 24.1 ps at SS against its bound of
 at TT and 20.4 ps at FF. In R62 the stage had moved two registers of
 reader B, one of them 40.0 ps late.
 
+8.10 Threshold recovery
+-----------------------
+
+The layout is built and repaired for 666.6 ps, and the repair leaves SLVT
+cells on paths that end with slack. After the port-skew stage and before
+the fill cells, a stage on the routed database returns such cells to their
+LVT twins, which share their footprint, so no wire changes. It extracts
+the wires, reads the mission-mode constraints at 666.6 ps with 5% OCV and
+the macros' 10% derate, and times SS, FF and TT together. A cell is
+returned only where every timing end keeps 14 ps of setup slack at SS, or
+what it had if less, hold keeps 5 ps at every corner, and no slew or
+capacitance limit is newly broken. The ends of port paths keep their own
+slack, and clock-tree cells, clock gates, port registers and cells that
+must not be touched are left alone. The stage checks every bound again on
+a new extraction and writes the database only when all hold.
+
+The margin of 14 ps is the own goal of 10 ps of setup slack at grade 1500,
+plus 2.5 ps by which sign-off read internal paths of release 1.2's layout
+below this extraction (reader A's lane-0 multipliers), plus 1.5 ps for the
+spread of that gap once cells change. With 10 ps the stage kept 10.0 ps by
+its own figures and sign-off read 7.86 ps. Grade 1450 needs no margin of
+its own, since every path gains at least 11.5 ps there. Smaller drives
+change a cell's width and pins, so downsizing would route nets again, and
+the router then moved untouched nets and the clock root as well
+(``runs/power_recovery.rst``, section 4). The stage therefore swaps
+thresholds only.
+
 9 Sign-off
 ==========
 
@@ -2125,7 +2152,11 @@ scan hop between two history registers of reader A's equalizer half.
 11.1 Change
 -----------
 
-ECO 1 makes each det_data byte saturate to -127..+127 (section 4.4). It is
+This section describes release 1.3, which is built from commit
+``a5f5ae6``. From release 1.4 on, the clamp is part of the RTL, the bench
+and the model, and the layout is built from them (section 8.8).
+
+ECO 1 makes each det_data byte saturate to -127..+127 (section 4.4). It was
 taken as a functional change of release 1.2's routed layout, so that chip
 integration keeps the floorplan, pin order, abstract and clock tree of that
 release. The frozen RTL, testbench and model of release 1.2 stay as they
