@@ -17,10 +17,10 @@ south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R106 of release 1.4, built by ``make
-signoff`` at 666.6 ps, and its sign-off runs, S72 at grade 1450 and S73 at
-grade 1500, unless it names another run. Release 1.4 is not signed off
-(section 10).
+these notes is from layout run R110 of release 1.4, built by ``make
+signoff`` at 666.6 ps, and its sign-off runs, S77 at grade 1450 and S78 at
+grade 1500, unless it names another run. Release 1.4 is not signed off on
+the project's own power goals (section 10).
 
 2 Views
 =======
@@ -117,13 +117,13 @@ with the mean arrival of that corner added to an input delay and taken off
 an output delay. The mean arrivals do not depend on the grade and are
 listed below, and each grade's SDC applies its own period to the budgets.
 
-.. table:: Mean clock arrival at the registers, run R106 (ps)
+.. table:: Mean clock arrival at the registers, run R110 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      240.014     135.440
-   func        FF      138.141     78.314
+   func        SS      239.994     135.440
+   func        FF      138.127     78.314
    scan_shift  SS      235.975     137.436
    scan_shift  FF      131.573     81.418
    ==========  ======  ==========  ==========
@@ -138,12 +138,12 @@ below (ps). The unconstrained endpoints of scan shift lie behind the clock
 gates, whose test enable holds at 1 in shift and through which OpenSTA
 passes no clock edge. Sign-off times them, and its scan-shift items pass.
 
-.. table:: Hand-off SDCs of R106, worst setup and hold slack (ps)
+.. table:: Hand-off SDCs of R110, worst setup and hold slack (ps)
 
    ==========  ======  ===============  ===============  =============
    Mode        Corner  Grade 1450       Grade 1500       Unconstrained
    ==========  ======  ===============  ===============  =============
-   func        SS      36.4 / 22.3      13.4 / 22.3      0
+   func        SS      36.4 / 22.0      13.4 / 22.0      0
    func        FF      196.4 / 8.5      184.9 / 8.5      0
    scan_shift  SS      336.8 / 32.7     336.8 / 32.7     11,462
    scan_shift  FF      341.3 / 11.4     341.3 / 11.4     11,462
@@ -171,23 +171,23 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R106 (mW)
+.. table:: Power of the workloads at TT, run R110 (mW)
 
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
    Workload                    Grade  Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     1450   8,280        14.54       25.23          5.57     45.33           32.26
-   Full load, both readers     1500   8,016        15.03       26.18          5.75     46.96           33.29
-   Idle, read gate low         1450   11,997       0.36        0.37           0.38     1.11            1.09
-   Idle, read gate low         1500   11,997       0.37        0.37           0.39     1.13            1.09
-   Reader A alone, B isolated  1450   3,105        7.15        11.13          2.80     21.08           16.65
-   Reader A alone, B isolated  1500   3,006        7.40        11.51          2.89     21.81           17.16
-   Reader B alone, A isolated  1450   3,105        7.39        12.72          3.33     23.43           16.65
-   Reader B alone, A isolated  1500   3,006        7.66        13.32          3.44     24.42           17.16
+   Full load, both readers     1450   8,280        14.38       24.40          5.56     44.35           32.26
+   Full load, both readers     1500   8,016        14.88       25.32          5.74     45.94           33.29
+   Idle, read gate low         1450   11,997       0.35        0.25           0.38     0.98            1.09
+   Idle, read gate low         1500   11,997       0.36        0.26           0.39     1.00            1.09
+   Reader A alone, B isolated  1450   3,105        7.08        10.70          2.80     20.58           16.65
+   Reader A alone, B isolated  1500   3,006        7.33        11.08          2.89     21.29           17.16
+   Reader B alone, A isolated  1450   3,105        7.31        12.25          3.33     22.88           16.65
+   Reader B alone, A isolated  1500   3,006        7.58        12.83          3.44     23.85           17.16
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.4% of full load at both grades, and one
-reader 46.5% and 46.4% (A) or 51.7% and 52.0% (B), against the limits of
+Idle standard-cell power is 2.2% of full load at both grades, and one
+reader 46.4% and 46.3% (A) or 51.6% and 51.9% (B), against the limits of
 15% and 60%. Reader B alone draws 0.53 mW (1450) and 0.55 mW (1500) more in
 its clock network than reader A alone, where release 1.3 drew 2.4 mW more
 (section 10). The tap-set macros draw their leakage only in idle, so the
@@ -195,7 +195,7 @@ SRAMs' idle power fell from 8.89 to 1.09 mW. The SRAM figures are those of
 their typical Liberty views and are estimates.
 
 Sign-off's own power check takes the full-load window of the workload run
-and gives 93.48 mW at grade 1450 (S72) and 95.98 mW at grade 1500 (S73),
+and gives 92.50 mW at grade 1450 (S77) and 94.96 mW at grade 1500 (S78),
 the SRAM macros' Liberty power and the 2 mW per active macro that the
 requirements set included (103.6 and 106.4 mW in release 1.3). Grade
 1500's bench runs at 667.2 ps, whose edges miss the register clock's, and
@@ -211,14 +211,14 @@ full-load power of each grade. The worst drop of both rails is at elastic
 buffer B's SRAM. The drops and what remains of 3% for the chip grid are
 listed below.
 
-.. table:: Static IR drop of each rail at full load, run R106
+.. table:: Static IR drop of each rail at full load, run R110
 
    ======  =====  ==================  ===========================
    Rail    Grade  Macro's own drop    Remaining for the chip grid
    ======  =====  ==================  ===========================
    VDD     1450   1.69% (11.8 mV)     1.31% (9.2 mV)
-   VSS     1450   1.57% (11.0 mV)     1.43% (10.0 mV)
-   VDD     1500   1.74% (12.1 mV)     1.26% (8.9 mV)
+   VSS     1450   1.56% (10.9 mV)     1.44% (10.1 mV)
+   VDD     1500   1.73% (12.1 mV)     1.27% (8.9 mV)
    VSS     1500   1.61% (11.2 mV)     1.39% (9.8 mV)
    ======  =====  ==================  ===========================
 
@@ -273,7 +273,7 @@ mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
 listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R106
+.. table:: Scan chains, run R110
 
    ==========================  ==========  =====  =============
    Chains                      Clock       Flops  End to end
@@ -359,8 +359,9 @@ following changes against release 1.3:
   table to ``doc/pins.rst``. It fails on an abstract with one pin moved one
   track (``make fault-pin-move``).
 * The netlist is new. It holds two more clock gates, one at each tap-set
-  macro, ICGx4 unit gates, a new clock tree and a new repair, so a
-  chip-level LVS against release 1.3's netlist would not match.
+  macro, ICGx4 unit gates, a new clock tree, a new repair and the
+  threshold recovery's LVT cells, so a chip-level LVS against release
+  1.3's netlist would not match.
 * The abstract's obstructions follow the new placement and routing. Its
   threshold-implant rectangles differ from release 1.3's.
 * The timing models, the SPEF and the GDS are new, and the hand-off SDCs
@@ -368,8 +369,8 @@ following changes against release 1.3:
 * The power of every workload and the IR split between the macro and the
   chip grid are new (sections 5 and 6).
 
-Release 1.4 is not signed off: sign-off of grade 1450 fails its own goal
-on full-load power (93.48 mW against 93.0 mW, S72), and the project's own
-power goals on the standard cells and on reader B's clock network are
-missed (the README lists each miss).
+Release 1.4 is not signed off on the project's own power goals: the
+standard cells at full load (44.35 and 45.94 mW against 44.3 and 45.9 mW)
+and reader B alone's clock network (0.53 and 0.55 mW over reader A
+alone's, against 0.5 mW) miss them (the README lists each miss).
 

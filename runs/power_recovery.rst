@@ -542,9 +542,12 @@ recovery-trial`` (run R108, 2 minutes 23 seconds at four threads) gave::
    Power recovery PASS
 
 With the default activity at TT the internal power fell 4.0% (221.5 to
-212.7 mW) and the standard cells' leakage 39%. The stage is not yet in the
-flow's chain, so R106 and its sign-off runs are without it. The bench's
-activity, sign-off and the views on the recovered layout were not run.
+212.7 mW) and the standard cells' leakage 39%. R109 then built the layout
+with the stage in the flow's chain, in a scratch copy, and sign-off read
+92.50 mW at full load at grade 1450 (S75) and 94.97 mW at grade 1500, with
+setup +16.4 ps and hold +8.9 ps there (S76), both power goals met. The
+stage joined the flow in commit ``605fa7e``, and R106 and its sign-off
+runs are without it.
 
 5 Results of release 1.4's layout
 =================================
@@ -622,15 +625,51 @@ alone's standard cells fall from 25.55 to 23.44 mW, reader A alone's stay
 at 21.37 and 21.09 mW. The equalizer's half B draws 0.26 mW more at full
 load, with its trunk of 92 buffers against half A's 72.
 
-6 What failed or was not checked
+6 Release 1.4 with the threshold recovery
+=========================================
+
+R110 built the layout in ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit ``605fa7e`` with an empty build folder, with the
+threshold recovery in the chain, to the same final DEF as R109 (SHA-256
+``468e4d91...``). The recovery returned 9,613 of 15,934 SLVT candidates to
+LVT and refused 6,321 on setup, none on hold, slew or capacitance, and kept
+11.3 ps of setup and 8.5 ps of hold at FF by its own extraction. Sign-off
+gave::
+
+   SIGNOFF PASS maggiore_tr: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, record
+
+   SIGNOFF PASS maggiore_tr_1500: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, record
+
+The figures that the recovery moved are listed below against R106.
+
+.. table:: R106 and R110 (threshold recovery), sign-off and own power check
+
+   ====================================  ===============  ===============  ===============  ===============
+   Figure                                1450, R106       1450, R110       1500, R106       1500, R110
+   ====================================  ===============  ===============  ===============  ===============
+   full-load power, sign-off (mW)        93.48            92.50            95.98            94.97
+   standard cells, sign-off (mW)         44.98            44.00            46.44            45.43
+   standard cells, own check (mW)        45.34            44.35            46.96            45.94
+   reader B alone's clock over A's (mW)  +0.53            +0.53            +0.55            +0.55
+   setup at SS (ps)                      +41.2            +39.4            +18.2            +16.4
+   hold at FF (ps)                       +8.9             +8.9             +8.9             +8.9
+   SLVT share                            28.5%            11.4%            same layout      same layout
+   ====================================  ===============  ===============  ===============  ===============
+
+The full-load power goals are met at both grades. The own goals on the
+standard cells are missed by 0.05 and 0.04 mW, and the recovery does not
+touch the clock tree, so reader B's clock network keeps its gap.
+
+7 What failed or was not checked
 ================================
 
-* Full-load power misses its goal at both grades by 0.48 mW.
-* The standard cells miss their goal by 1.0 mW at grade 1450 and 1.1 mW
-  at grade 1500 (own check), and reader B's clock network its goal by 0.03
-  and 0.05 mW.
-* The threshold recovery stage is not in the flow's chain. Its trial on
-  R106's layout (R108) was judged on its own extraction only.
+* Without the threshold recovery (R106) full-load power missed its goal at
+  both grades by 0.48 mW; with it (R110) the goal is met.
+* The standard cells miss their goal by 0.05 mW at grade 1450 and 0.04 mW
+  at grade 1500 (own check, R110), and reader B's clock network its goal
+  by 0.03 and 0.05 mW.
 * The global route leaves 4 tracks of overflow after its first pass and 2
   after the repair (router log, R106), against 0 in release 1.2's route.
 * The RTL changes of step 4 of the plan (data that toggles while its valid

@@ -123,6 +123,10 @@ stage does not give. Area is standard-cell area from the stage's database.
    R105  final         reader B's region removed             +18.2      0          +8.9      2 tr      \-     \-        power_recovery
    R106  final         R105 again in ``make signoff``        +18.2      0          +8.9      2 tr      0      63.4      power_recovery
    R107  final         CI pre-test, clean clone, empty HOME  \-         \-         \-        2 tr      0      \-        power_recovery
+   R108  route         threshold recovery trial on R105      +11.3      0          +8.5      2 tr      \-     \-        power_recovery
+   R109  final         threshold recovery in the chain       +16.4      0          +8.9      2 tr      \-     \-        power_recovery
+   R110  final         R109 again in ``make signoff``        +16.4      0          +8.9      2 tr      0      63.4      power_recovery
+   R111  final         CI pre-test, clean clone, empty HOME  \-         \-         \-        2 tr      0      \-        power_recovery
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -171,7 +175,10 @@ gates. Their overflow is the router's after the repair, read from its log
 and R101 is the port-skew stage's own extraction; of R100, R102 and R105
 sign-off's at grade 1500 (S67, S69, S71); of R106 sign-off's (S73). R103
 and R104 were stopped when S69 found the clock-pin slews of R102's layout
-over the limit. R106 rebuilt R105's final DEF with the same SHA-256.
+over the limit. R106 rebuilt R105's final DEF with the same SHA-256. Slack
+of R108 is the recovery stage's own extraction; of R109 sign-off's (S76),
+built in a scratch copy with the stage in the chain; and R110 rebuilt
+R109's final DEF, with the same SHA-256, from commit ``605fa7e``.
 
 2 Sign-off runs
 ===============
@@ -335,6 +342,18 @@ listed below with the layout each judged.
                  passed, goals failed on power_mw 95.975 (at most 95.5)
                  (record power_recovery)
    S74   R107    mutant step of the CI pre-test: 26 of 30 and 18 of 20 at
+                 both grades, survivors as S72 and S73 (record
+                 power_recovery)
+   S75   R109    power at grade 1450: 92.50 mW (record power_recovery)
+   S76   R109    slack and power at grade 1500: setup +16.4 ps, hold +8.9
+                 ps, 94.97 mW (record power_recovery)
+   S77   R110    grade 1450 in ``make signoff`` with ``--record``: SIGNOFF
+                 PASS, 28 checks passed, 6 not applicable, power 92.50 mW
+                 (record power_recovery)
+   S78   R110    grade 1500 in the same run: SIGNOFF PASS, 28 checks
+                 passed, 6 not applicable, setup +16.4 ps, power 94.96 mW
+                 (record power_recovery)
+   S79   R111    mutant step of the CI pre-test: 26 of 30 and 18 of 20 at
                  both grades, survivors as S72 and S73 (record
                  power_recovery)
    ====  ======  ===========================================================

@@ -11,8 +11,8 @@ maggiore_tr,exceptions,19
 maggiore_tr,hold_slack_ns,0.008853
 maggiore_tr,max_delays_ns,3.0344
 maggiore_tr,period_ns,0.6896
-maggiore_tr,power_mw,93.4835
-maggiore_tr,setup_slack_ns,0.041218
+maggiore_tr,power_mw,92.5033
+maggiore_tr,setup_slack_ns,0.039406
 maggiore_tr,synth_cells,47715
 maggiore_tr,timed_endpoints,27430
 maggiore_tr,wire_length_um,406572
@@ -28,8 +28,8 @@ maggiore_tr_1500,exceptions,19
 maggiore_tr_1500,hold_slack_ns,0.008853
 maggiore_tr_1500,max_delays_ns,4.0343
 maggiore_tr_1500,period_ns,0.6666
-maggiore_tr_1500,power_mw,95.9753
-maggiore_tr_1500,setup_slack_ns,0.018218
+maggiore_tr_1500,power_mw,94.9645
+maggiore_tr_1500,setup_slack_ns,0.016406
 maggiore_tr_1500,synth_cells,47715
 maggiore_tr_1500,timed_endpoints,27430
 maggiore_tr_1500,wire_length_um,406572
