@@ -248,18 +248,21 @@ interface, section 8) gives every case.
    fmt_zone                        without a store
    det_valid, det_data             det_valid low, det_data undefined until the     not disturbed
                                    first output after the reset
-   reg_req to reg_rdata            live, and a sample-domain access answers with   no transfer is accepted, reg_ack stays low
-                                   reg_error
+   reg_req to reg_rdata            live, and a sample-domain access answers with   no transfer is accepted, and reg_ack is low
+                                   reg_error                                       from the second cycle (in the first it can
+                                                                                   answer a transfer from before the reset)
    ==============================  ==============================================  ==============================================
 
-After a sample-domain reset a read starts as after any idle time, and a
-sample-domain access that starts three or more ``clk_reg`` cycles after the
-release is executed normally. The configuration registers return to their
+After a sample-domain reset with the read gate high, the first read starts
+with *e* = *k* + 3, where *k* is the first cycle in which ``rst_sample_n``
+is captured high. A sample-domain access is executed normally if it starts
+three or more ``clk_reg`` cycles after ``rst_sample_n`` rises, counted to
+the first cycle of the transfer with ``reg_req`` high. The configuration registers return to their
 reset values, while the interpolator tables and the tap sets keep their
 contents. After a register-domain reset the port answers its own registers
 (``ID``, ``SCRATCH``, ``PORT_STATUS``) from the first cycle, within six
 cycles, and sample-domain accesses wait until ``PORT_STATUS.CHANNEL_BUSY``
-falls, at least 16 cycles.
+falls, which it does at least 16 cycles after ``rst_reg_n`` rises.
 
 8 Test
 ======

@@ -188,7 +188,7 @@ A testbench must not rely on that figure. Every transfer completes within
 ----------
 
 A transfer that answers with ``reg_error`` high has changed nothing, with
-the single exception given in section 6.2. An access answers with
+the single exception given in section 8.3. An access answers with
 ``reg_error`` when:
 
 * its address is not in the register map,
@@ -199,7 +199,7 @@ the single exception given in section 6.2. An access answers with
 * it is a table access to a reader whose loop is not frozen (section 7),
 * it reaches the sample domain while that domain is in reset, or while the
   crossing still holds an access that a sample-domain reset cut off
-  (section 6.2).
+  (section 8.3).
 
 The first four are refused by the port itself and answer in cycle *c* + 1
 (section 4.1), whatever the state of the sample domain. A refused write of
@@ -276,11 +276,11 @@ register-domain reset does the same for ``SCRATCH``.
    1       CHANNEL_BUSY     the crossing holds a request or waits for its
                             acknowledge to fall
    2       ABORTED          the access in the crossing was answered early
-                            with ``reg_error`` (section 6.2)
+                            with ``reg_error`` (section 8.3)
    ======  ===============  =================================================
 
-After a register-domain reset CHANNEL_BUSY reads 1 for at least 16 cycles
-and ABORTED reads 0. SAMPLE_RESET follows the sample domain's reset.
+CHANNEL_BUSY reads 1 for at least 16 cycles after ``rst_reg_n`` rises, and
+ABORTED reads 0 after a register-domain reset. SAMPLE_RESET follows the sample domain's reset.
 
 5.5 CONTROL (0x010)
 -------------------
@@ -333,6 +333,9 @@ and ABORTED reads 0. SAMPLE_RESET follows the sample domain's reset.
                                      of each read, 0 for none
    ======  ===============  =======  ========================================
 
+LENGTH is taken in the last load cycle, *e* + 4, so a write during a read
+acts from the next read.
+
 5.9 ALIGN (0x015)
 -----------------
 
@@ -374,7 +377,8 @@ when both buffers can supply it, so it never reads an empty buffer.
 -----------------------------------
 
 The eight words form the 256-bit staging word, with ``TAPSET_STAGEk``
-holding bits [32k+31:32k]. They are not reset. A tap-set read command
+holding bits [32k+31:32k]. The staging word holds every bit that is
+written, ``TAPSET_STAGE7[31:24]`` included, and is not reset. A tap-set read command
 fills them, and a tap-set write command writes them to a set. The tap word
 layout is given in section 6.1. ``TAPSET_STAGE7`` holds the loop gains and
 equalizer steps, and a write to it is refused unless each of its six step
@@ -458,7 +462,8 @@ section 4.2.
 ----------------------------------
 
 Address bits [7:1] give the phase and bit 0 the half, as in ``TABLE``. A
-write of the low half fills the holding register. A write of the high half
+write of the low half fills the holding register, whether or not the loops
+are frozen. A write of the high half
 writes the same word at that phase into all four tables, and is refused
 unless both readers' loops are frozen. Reads answer with ``reg_error``.
 
@@ -487,10 +492,13 @@ step shift.
    239:236         KI_TRK           4 to 8      loop integral shift, tracking
    243:240         MU_ACQ           3 to 7      equalizer step shift, acquisition
    247:244         MU_TRK           3 to 7      equalizer step shift, tracking
-   255:248         reserved                     written as zero by a store
+   255:248         reserved                     written as zero by the store
+                                                at the end of a read
    ==============  ===============  ==========  ==========================================
 
-Taps T to 15 are ignored by a load and written as zero by a store. The
+Taps T to 15 are ignored by a load. A tap-set write command stores the
+staging word whole, taps T to 15 and bits 255:248 included, and only the
+store at the end of a read (section 6.2) writes those bits as zero. The
 tap-set memories are not reset and not initialized, so firmware writes
 every set that a read may select before the first read. Only the legal
 step ranges are specified to settle (design specification, section 4.9),
@@ -546,26 +554,32 @@ low and ``STATE.PHASE`` is 0. The broadcast write needs both loops frozen.
 -----------------------
 
 A reset of the sample domain stops both loops, clears every valid, drops
-ADC samples and ends any read without a store. The configuration registers,
+ADC samples and ends any read without a store. A reset during the store
+can leave reader A's set stored and reader B's not, because the two
+memories are written at successive edges. The configuration registers,
 ``STATUS``, ``TAPSET_CMD`` and ``STATE`` return to their reset values. The
 tap-set memories, the interpolator tables, the staging word and the table
 holding register keep their contents. The register domain keeps running.
-A read starts after the reset as after any idle time, if the read gate is
-high. ``det_data`` holds an unspecified value after the reset until the
+The read gate's input register is reset, so with the read gate high through
+the reset the first read starts with *e* = *k* + 3, where *k* is the first
+cycle in which ``rst_sample_n`` is captured high. ``det_data`` holds an unspecified value after the reset until the
 first output (section 3.4).
 
 8.2 Register-domain reset
 -------------------------
 
-A reset of the register domain clears ``SCRATCH`` and the port, and
-``reg_ack`` stays low until it ends. Streaming and the sample domain's
+A reset of the register domain clears ``SCRATCH`` and the port.
+``reg_ack`` can be high in the first ``clk_reg`` cycle after ``rst_reg_n``
+falls, for a transfer answered before the reset, and is low from the next
+cycle until the reset ends. Streaming and the sample domain's
 registers are not disturbed. An access that was in the crossing is either
 executed once in the sample domain or not at all. The port's reset is
 released through a two-stage synchronizer and a register. A transfer to
 the register domain's own registers that starts in the first cycle after
 ``rst_reg_n`` rises is acknowledged in its sixth cycle at the latest, and
-later ones as section 4.1 gives. Sample-domain
-accesses wait until CHANNEL_BUSY falls, at least 16 cycles.
+later ones as section 4.1 gives. Sample-domain accesses wait until
+CHANNEL_BUSY falls, which it does at least 16 cycles after ``rst_reg_n``
+rises.
 
 8.3 Accesses against resets
 ---------------------------
@@ -587,7 +601,9 @@ a point below may give the outcome of the neighbouring row.
    begins and ends between two ``clk_reg``       ``reg_error`` after the reset, nothing executed
    edges while the access waits                  unless already executed as above
    ends, and the access starts 3 or more         executed normally
-   cycles later
+   ``clk_reg`` cycles later, counted from the
+   rise of ``rst_sample_n`` to the first cycle
+   of the transfer with ``reg_req`` high
    ============================================  ================================================
 
 After an access answered early with ``reg_error`` (the second row), the

@@ -74,13 +74,19 @@ A reset of one domain alone leaves the other domain running.
 
 * Sample-domain reset: both loops stop, every valid is cleared, the
   controller returns to idle without a store and its flags are cleared, and
-  ADC samples are dropped until the reset ends. The configuration
+  ADC samples are dropped until the reset ends. A reset during the store
+  can leave reader A's set stored and reader B's not, because the two
+  memories are written at successive edges. The configuration
   registers, ``STATUS`` and ``TAPSET_CMD`` return to their reset values.
   The tap-set memories, the interpolator tables, the staging word and the
-  table holding register keep their contents. A read starts after the
-  reset as after any idle time. The register port stays live.
-* Register-domain reset: ``SCRATCH`` and the port are reset and
-  ``reg_ack`` stays low. Streaming is not disturbed, and the sample domain
+  table holding register keep their contents. The read gate's input
+  register is reset, so with the read gate high through the reset the
+  first read starts with *e* = *k* + 3, where *k* is the first cycle in
+  which ``rst_sample_n`` is captured high. The register port stays live.
+* Register-domain reset: ``SCRATCH`` and the port are reset. ``reg_ack``
+  can be high in the first ``clk_reg`` cycle after ``rst_reg_n`` falls,
+  for a transfer answered before the reset, and is low from the next cycle
+  until the reset ends. Streaming is not disturbed, and the sample domain
   keeps its configuration.
 
 An access that reaches the sample domain is executed at most once, and
@@ -106,7 +112,9 @@ The outcome at each point of a reset is given below.
                                                     access is executed once
    sample reset while the access releases           the access has completed normally
    sample-domain access starts in the first three   ``reg_error`` or executed, as the register
-   ``clk_reg`` cycles after the sample reset ends   side sees the reset
+   ``clk_reg`` cycles after ``rst_sample_n`` rises  side sees the reset
+   (counted to the first cycle with ``reg_req``
+   high)
    register reset while an access waits             the port's answer is lost; the sample side
                                                     completes the access if it took it, else
                                                     never sees it
