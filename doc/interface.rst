@@ -273,8 +273,9 @@ register-domain reset does the same for ``SCRATCH``.
    ======  ===============  =================================================
    0       SAMPLE_RESET     the sample domain is in reset, as seen through a
                             two-stage synchronizer
-   1       CHANNEL_BUSY     the crossing holds a request or waits for its
-                            acknowledge to fall
+   1       CHANNEL_BUSY     the crossing holds a request, or waits for its
+                            acknowledge to fall and for the sample side to
+                            finish the access that it holds
    2       ABORTED          the access in the crossing was answered early
                             with ``reg_error`` (section 8.3)
    ======  ===============  =================================================
@@ -579,7 +580,10 @@ the register domain's own registers that starts in the first cycle after
 ``rst_reg_n`` rises is acknowledged in its sixth cycle at the latest, and
 later ones as section 4.1 gives. Sample-domain accesses wait until
 CHANNEL_BUSY falls, which it does at least 16 cycles after ``rst_reg_n``
-rises.
+rises, and only once the sample side has finished an access that it took
+before the reset. With clk_sample stopped while the sample side holds such
+an access, CHANNEL_BUSY stays 1 until clk_sample runs again and the access
+ends.
 
 8.3 Accesses against resets
 ---------------------------
@@ -596,10 +600,14 @@ a point below may give the outcome of the neighbouring row.
    ============================================  ================================================
    in force when the access starts               ``reg_error`` at once, nothing executed
    begins while the access waits in the          ``reg_error`` when the reset is seen, nothing
-   crossing, long enough to be seen              executed unless the sample side had already
-                                                 executed it, in which case it is executed once
-   begins and ends between two ``clk_reg``       ``reg_error`` after the reset, nothing executed
-   edges while the access waits                  unless already executed as above
+   crossing, and is seen from the third          executed unless the sample side had already
+   ``clk_reg`` cycle of the wait on              executed it, in which case it is executed once
+   begins and ends while the access waits,       ``reg_error`` after the reset if the request
+   unseen or seen only in the first two          reached the sample side before the reset ended,
+   cycles of the wait                            nothing executed unless already executed as
+                                                 above; executed normally if the request reached
+                                                 the sample side after the reset
+   begins while the sample side answers          the access completes as answered
    ends, and the access starts 3 or more         executed normally
    ``clk_reg`` cycles later, counted from the
    rise of ``rst_sample_n`` to the first cycle

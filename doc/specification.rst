@@ -93,7 +93,9 @@ An access that reaches the sample domain is executed at most once, and
 never after a sample-domain reset that began before the sample side took
 it. The crossing enforces this by edges, because a reset of four sample
 cycles can fall entirely between two register-clock edges (section 4.6).
-The outcome at each point of a reset is given below.
+The register side answers early with an error only on evidence that the
+sample side will also refuse the access. The outcome at each point of a
+reset is given below.
 
 .. table:: Register access against a reset of one domain
 
@@ -104,12 +106,15 @@ The outcome at each point of a reset is given below.
    side sees the sample domain in reset
    sample reset begins while the access waits in    ``reg_error`` at once; the access is executed
    the crossing, and the register side sees it      once if the sample side took it before the
-                                                    reset, else not at all
-   sample reset begins and ends unseen by the       the sample side answers the request, which
-   register side while the access waits             it has not seen low since its reset, with
-                                                    an error and no action; the port gives
-                                                    ``reg_error``; taken before the reset, the
-                                                    access is executed once
+   from the third cycle of the wait                 reset, else not at all
+   sample reset seen by the register side only in   the sample side decides: a request that it
+   the first two cycles of the wait, or not at all  has not seen low since its reset is answered
+                                                    with an error and no action, one that reaches
+                                                    it after the reset is executed; the port
+                                                    passes the answer on; taken before the
+                                                    reset, the access is executed once
+   sample reset while the sample side answers       the answer is held until the request falls,
+                                                    and the access completes as answered
    sample reset while the access releases           the access has completed normally
    sample-domain access starts in the first three   ``reg_error`` or executed, as the register
    ``clk_reg`` cycles after ``rst_sample_n`` rises  side sees the reset
@@ -119,7 +124,7 @@ The outcome at each point of a reset is given below.
                                                     completes the access if it took it, else
                                                     never sees it
    access in the first cycle after a register       ``ID``, ``SCRATCH``, ``PORT_STATUS`` at once;
-   reset ends                                       sample-domain access waits for the hold-off
+   reset ends                                       sample-domain access waits for the release
    ===============================================  =============================================
 
 After an early ``reg_error`` in the second row, the channel stays busy
@@ -355,6 +360,7 @@ sample.
 
 **Table access.** A table access with ``table_en`` high in cycle *t* writes
 ``table_wdata`` at ``table_addr`` of the table that ``table_lane`` selects,
+or of both tables with ``table_broadcast`` high,
 or reads that word onto ``table_rdata`` in cycle *t+1*, where it stays until
 that table is read again or another access starts. ``table_en`` may be high
 only in a cycle with ``run`` low in that cycle and the one before, because
@@ -857,11 +863,18 @@ interface document (Maggiore-TR interface, section 3.2).
 **Tap-set commands.** The register port requests a tap-set command with
 ``tapset_request``, holding ``tapset_write``, ``tapset_reader``,
 ``tapset_set`` and ``tapset_wdata``. The controller grants it in a cycle
-*k* in which the phase is neither load nor store and no read starts. The
-memory access is at the edge ending *k+1*, and ``tapset_done`` is high in
-*k+2* with a read word on ``tapset_rdata``. A command therefore never falls
-between the read of a load and the capture of its words, nor between the
-two writes of a store.
+*k* in which no read starts, the phase is not load, and the phase is not
+the store of a read that ran. The store phase of an abandoned load writes
+nothing, so it is open to the port. The memory access is at the edge
+ending *k+1*, and ``tapset_done`` is high in *k+2* with a read word on
+``tapset_rdata``. A command therefore never falls between the read of a
+load and the capture of its words, nor between the two writes of a store,
+and a load that starts in *k+1* reads the memory only at the edge ending
+*k+2*. Each load is followed by the run or by an abandoned load's store,
+both open to the port, so the longest stretch without a grantable cycle is
+the store of a read that ran, a read that starts at once and its load,
+eight cycles in all, and a command is granted within ten cycles of its
+request.
 
 **Table window.** ``table_free_a`` is low in cycles *e+1* to *g+4* of a
 read that uses reader A (to *e+4* for an abandoned load), and high in
@@ -932,8 +945,11 @@ sample side raises ``channel_ack`` with ``channel_rdata`` and
 request falls only after the acknowledge has been seen high, and the
 acknowledge falls only after the request has been seen low. Each side sees
 the other's level through two flops of its own clock (``sync_bit``). The
-register side also sees the sample domain's registered reset through two
-flops, called S below.
+sample side also drives a busy level, ``channel_busy``, which is high from
+the edge at which the executor leaves idle until it is back in idle, and
+the register side sees it through two flops, called B below. The register
+side also sees the sample domain's registered reset through two flops,
+called S below.
 
 **Register side.** The port takes a request in a cycle *c* in which
 ``reg_req`` is high, was high in *c-1*, ``reg_ack`` is low and no access
@@ -957,29 +973,42 @@ The channel state is idle, request or release. In the request state, the
 first cycle with the synchronized acknowledge high ends the access: the
 port answers in the next cycle with the channel's data and error, the
 request falls and the channel goes to release. If S is high in an earlier
-cycle, the port answers at once with ``reg_error`` and marks the channel
-aborted. The request then stays high until the acknowledge has been seen,
-falls, and the answer is dropped. Release ends in the first cycle with the
-synchronized acknowledge low, and the aborted mark is cleared with it. A
-register-domain reset puts the channel into release with the request low,
-and release then also waits for a hold-off of 15 cycles. The hold-off lets
-the sample side finish and acknowledge an access that it took before the
-reset, which takes at most about 20 sample cycles (a tap-set command that
-waits out a store and the next load). Without it a new request could take
-that late acknowledge as its own.
+cycle from *c+3* on, the port answers at once with ``reg_error`` and marks
+the channel aborted. S in *c+3* shows the sample domain one ``clk_reg``
+cycle after the request rose, so a reset seen then ends after the request
+is up, and the sample side finds the request stale. S in *c+1* or *c+2* is
+no such evidence and is not acted on. After an early answer the request
+stays high until the acknowledge has been seen, falls, and the answer is
+dropped. Release ends in the first cycle with the synchronized acknowledge
+and B both low, and the aborted mark is cleared with it. A register-domain
+reset puts the channel into release with the request low, and release then
+also waits for a hold-off of 15 cycles, so that CHANNEL_BUSY reads 1 for at
+least 16 cycles after ``rst_reg_n`` rises. B keeps the channel closed
+while the sample side finishes an access that it took before the reset,
+however long that takes and whether or not clk_sample runs meanwhile, so a
+new request never meets a late acknowledge. The sample side takes a
+request only after seeing it high in three successive cycles (below), so B
+is already high when the request falls for every access that it will
+execute.
 
-**Sample side.** The executor has the states idle, capture, decode, table,
-tap set and answer. It executes a request only if it has seen the
+**Sample side.** The executor has the states idle, confirm, capture,
+decode, table, tap set and answer. It leaves idle when it sees the
+synchronized request high, and returns to idle from confirm or capture if
+it sees the request low there. The three successive high samples outlast
+the two that the synchronizer can still hold of a request that has fallen,
+after a reset of the register side or with clk_sample stopped, so such a
+request is never taken. It executes a request only if it has seen the
 synchronized request low, in idle or answer, since its own reset ended. A
 request that it has not seen low is stale: it passes capture and decode and
 is answered with an error and no action. Every other request runs as
-follows, with the request seen high in cycle *d-2*:
+follows, with the request seen high in cycles *d-3* to *d-1*:
 
 .. table:: Executor sequence
 
    ========  ==================================================================
    Cycle     Action
    ========  ==================================================================
+   d-2       confirm
    d-1       capture of address, data and write flag from the channel
    d         decode; a register write is made at the edge ending *d*; read
              data or the error flag is taken for the answer
@@ -988,9 +1017,14 @@ follows, with the request seen high in cycle *d-2*:
 
 The acknowledge is high in every cycle of the answer state, and the
 executor returns to idle after the first cycle of that state with the
-synchronized request low. A sample-domain reset returns it to idle with the
-acknowledge, the table requests and the tap-set request low. Every access
-changes its target at a single edge, so a reset drops an access whole.
+synchronized request low. The answer's data and error are written in
+decode and the table and tap-set states only, so they hold while the
+acknowledge is high. A sample-domain reset returns the executor to idle
+with the acknowledge, the table requests and the tap-set request low,
+except in the answer state with the request high, which it keeps with its
+acknowledge until the request falls, because the port may already be
+taking the answer. Every access changes its target at a single edge, so a
+reset drops an access whole.
 
 **Table access.** A table access is refused in decode unless the
 ``table_free`` flag of each reader that it addresses is high (section 4.5).
@@ -1004,11 +1038,10 @@ the edge ending *d+2* onward.
    Cycle     Action
    ========  ==================================================================
    d+1       ``table_request_x`` high until the answer
-   d+3       ``table_en_x`` high, lane from the address, or lane 0 for a
-             broadcast to both readers
-   d+4       read word on ``table_rdata_x``, taken at the edge ending *d+4*;
-             a broadcast has ``table_en`` high again with lane 1
-   d+6       answer (d+7 for a broadcast)
+   d+3       ``table_en_x`` high, lane from the address, or both lanes of
+             both readers with ``table_broadcast`` for a broadcast
+   d+4       read word on ``table_rdata_x``, taken at the edge ending *d+4*
+   d+6       answer
    ========  ==================================================================
 
 **Tap-set command.** A write to ``TAPSET_CMD`` stores the command fields at
@@ -1119,6 +1152,7 @@ side's unit gate in the top level.
    table_en           in   1      register access to a table, one cycle
    table_write        in   1      1 for a write
    table_lane         in   1      table of lane 0 or lane 1
+   table_broadcast    in   1      a write to both tables
    table_addr         in   7      phase
    table_wdata        in   64     write word
    table_rdata        out  64     read word, in the cycle after table_en

@@ -404,8 +404,11 @@ module control #(
   logic [5:0] ram_address_b;
 
   // The register port waits while the sequencer is loading or storing. The
-  // read data of a load must survive until both tap words are captured.
-  assign controller_owns = (phase == IDLE && start) || phase == LOAD || phase == STORE;
+  // read data of a load must survive until both tap words are captured. The
+  // store phase of an abandoned load writes nothing and is left to the port,
+  // because a read gate that pulses would otherwise hold the port off for
+  // as long as it pulses.
+  assign controller_owns = (phase == IDLE && start) || phase == LOAD || (phase == STORE && !load_abandoned);
   assign port_grant      = tapset_request && !port_first && !port_second && !controller_owns;
   assign load_read       = (phase == IDLE) && start;
 

@@ -162,6 +162,7 @@ module maggiore_tr #(
   logic        table_en_b;
   logic        table_write;
   logic        table_lane;
+  logic        table_broadcast;
   logic [6:0]  table_addr;
   logic [63:0] table_wdata;
   logic [63:0] table_rdata_a;
@@ -189,6 +190,7 @@ module maggiore_tr #(
     .table_en         (table_en_a),
     .table_write      (table_write),
     .table_lane       (table_lane),
+    .table_broadcast  (table_broadcast),
     .table_addr       (table_addr),
     .table_wdata      (table_wdata),
     .table_rdata      (table_rdata_a),
@@ -211,6 +213,7 @@ module maggiore_tr #(
     .table_en         (table_en_b),
     .table_write      (table_write),
     .table_lane       (table_lane),
+    .table_broadcast  (table_broadcast),
     .table_addr       (table_addr),
     .table_wdata      (table_wdata),
     .table_rdata      (table_rdata_b),
@@ -444,6 +447,7 @@ module maggiore_tr #(
     .table_en_b       (table_en_b),
     .table_write      (table_write),
     .table_lane       (table_lane),
+    .table_broadcast  (table_broadcast),
     .table_addr       (table_addr),
     .table_wdata      (table_wdata),
     .table_rdata_a    (table_rdata_a),

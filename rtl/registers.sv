@@ -43,6 +43,7 @@ module registers #(
   output logic         table_en_b,
   output logic         table_write,
   output logic         table_lane,
+  output logic         table_broadcast,
   output logic [6:0]   table_addr,
   output logic [63:0]  table_wdata,
   input  logic [63:0]  table_rdata_a,
@@ -66,6 +67,7 @@ module registers #(
   logic [11:0] channel_address;
   logic [31:0] channel_wdata;
   logic        channel_ack;
+  logic        channel_busy;
   logic        channel_error;
   logic [31:0] channel_rdata;
 
@@ -92,6 +94,7 @@ module registers #(
     .channel_address (channel_address),
     .channel_wdata   (channel_wdata),
     .channel_ack     (channel_ack),
+    .channel_busy    (channel_busy),
     .channel_error   (channel_error),
     .channel_rdata   (channel_rdata)
   );
@@ -109,6 +112,7 @@ module registers #(
     .channel_address  (channel_address),
     .channel_wdata    (channel_wdata),
     .channel_ack      (channel_ack),
+    .channel_busy     (channel_busy),
     .channel_error    (channel_error),
     .channel_rdata    (channel_rdata),
     .reader_mode      (reader_mode),
@@ -133,6 +137,7 @@ module registers #(
     .table_en_b       (table_en_b),
     .table_write      (table_write),
     .table_lane       (table_lane),
+    .table_broadcast  (table_broadcast),
     .table_addr       (table_addr),
     .table_wdata      (table_wdata),
     .table_rdata_a    (table_rdata_a),

@@ -23,6 +23,7 @@ module registers_port #(
   output logic [11:0] channel_address,
   output logic [31:0] channel_wdata,
   input  logic        channel_ack,
+  input  logic        channel_busy,
   input  logic        channel_error,
   input  logic [31:0] channel_rdata
 );
@@ -39,6 +40,7 @@ module registers_port #(
 
   logic sample_in_reset;
   logic ack_seen;
+  logic busy_seen;
 
   sync_bit u_sync_reset (
     .clk (clk),
@@ -50,6 +52,12 @@ module registers_port #(
     .clk (clk),
     .d   (channel_ack),
     .q   (ack_seen)
+  );
+
+  sync_bit u_sync_busy (
+    .clk (clk),
+    .d   (channel_busy),
+    .q   (busy_seen)
   );
 
   // ==========================================================================
@@ -107,6 +115,8 @@ module registers_port #(
 
   logic [1:0] channel_state;
   logic       port_waiting;
+  logic       waited_one;
+  logic       waited_two;
   logic       aborted;
   logic [3:0] holdoff;
   logic       request_seen;
@@ -129,7 +139,12 @@ module registers_port #(
                                      (remote && (sample_in_reset || aborted)));
   assign start_remote   = accept && remote && !remote_refused && !sample_in_reset && !aborted && channel_free;
   assign channel_answer = port_waiting && ack_seen;
-  assign channel_abort  = port_waiting && !ack_seen && sample_in_reset;
+
+  // The synchronized reset shows the sample domain two edges late. Only from
+  // the third cycle of the wait does a high reset prove that the request was
+  // already up before that reset ended, so that the sample side finds it
+  // stale and will not execute it.
+  assign channel_abort  = port_waiting && waited_two && !ack_seen && sample_in_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,8 +152,12 @@ module registers_port #(
       reg_ack      <= 1'b0;
       reg_error    <= 1'b0;
       port_waiting <= 1'b0;
+      waited_one   <= 1'b0;
+      waited_two   <= 1'b0;
     end else begin
       request_seen <= reg_req;
+      waited_one   <= port_waiting;
+      waited_two   <= port_waiting && waited_one;
       reg_ack      <= answer_local || answer_error || channel_answer || channel_abort;
       reg_error    <= answer_error || channel_abort || (channel_answer && channel_error);
 
@@ -154,9 +173,9 @@ module registers_port #(
   // Channel
   // ==========================================================================
 
-  // After a reset of this domain the sample side may still finish an access
-  // it had started, so the channel stays closed until its acknowledge has
-  // been low for the hold-off time.
+  // Release ends once the sample side is idle and its acknowledge is low.
+  // After a reset of this domain the hold-off first gives the sample side
+  // time to show an access that it took just before the request fell.
   always_ff @(posedge clk) begin
     if (reset) begin
       channel_state   <= CHANNEL_RELEASE;
@@ -180,7 +199,7 @@ module registers_port #(
         default: begin
           if (holdoff != 4'd0) begin
             holdoff <= holdoff - 4'd1;
-          end else if (!ack_seen) begin
+          end else if (!ack_seen && !busy_seen) begin
             channel_state <= CHANNEL_IDLE;
             aborted       <= 1'b0;
           end

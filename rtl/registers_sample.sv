@@ -12,6 +12,7 @@ module registers_sample (
   input  logic [11:0]  channel_address,
   input  logic [31:0]  channel_wdata,
   output logic         channel_ack,
+  output logic         channel_busy,
   output logic         channel_error,
   output logic [31:0]  channel_rdata,
 
@@ -39,6 +40,7 @@ module registers_sample (
   output logic         table_en_b,
   output logic         table_write,
   output logic         table_lane,
+  output logic         table_broadcast,
   output logic [6:0]   table_addr,
   output logic [63:0]  table_wdata,
   input  logic [63:0]  table_rdata_a,
@@ -59,6 +61,7 @@ module registers_sample (
   localparam logic [2:0] TABLE   = 3'd3;
   localparam logic [2:0] TAPSET  = 3'd4;
   localparam logic [2:0] ANSWER  = 3'd5;
+  localparam logic [2:0] CONFIRM = 3'd6;
 
   // ==========================================================================
   // Request synchronizer
@@ -82,6 +85,7 @@ module registers_sample (
   logic        stale;
   logic [2:0]  table_step;
   logic        table_last;
+  logic        answer_held;
   logic        answer_error;
 
   logic        command_write;
@@ -139,19 +143,25 @@ module registers_sample (
   // STATE writes and broadcast reads are refused by the port and never get here
   assign answer_error = stale || (table_access && table_refused);
 
-  // the broadcast writes lane 0 of both readers, then lane 1
-  assign table_last = (table_step == (hit_broadcast ? 3'd5 : 3'd4));
+  assign table_last = (table_step == 3'd4);
 
+  // A request is taken only after the synchronizer has shown it high in three
+  // successive cycles, one more than the synchronizer holds. A request that
+  // fell before it was taken, and still sits in the synchronizer because of
+  // a reset or a stopped clock, is thus never executed.
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
         if (request) begin
-          state_next = CAPTURE;
+          state_next = CONFIRM;
         end
       end
+      CONFIRM: begin
+        state_next = request ? CAPTURE : IDLE;
+      end
       CAPTURE: begin
-        state_next = DECODE;
+        state_next = request ? DECODE : IDLE;
       end
       DECODE: begin
         if (answer_error) begin
@@ -187,16 +197,24 @@ module registers_sample (
   // not executed, because its access may belong to the time before the reset.
   // It still passes through the decode so that the answer registers, which
   // sit behind the executor's clock gate, are written.
+  //
+  // A reset in the answer state keeps the acknowledge and its data until the
+  // request falls, because the port may already be taking them through its
+  // synchronizer.
+  assign answer_held = (state == ANSWER) && request;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state       <= IDLE;
-      seen_low    <= 1'b0;
-      stale       <= 1'b0;
-      channel_ack <= 1'b0;
-      table_step  <= 3'd0;
+      state        <= answer_held ? ANSWER : IDLE;
+      seen_low     <= 1'b0;
+      stale        <= 1'b0;
+      channel_ack  <= answer_held;
+      channel_busy <= answer_held;
+      table_step   <= 3'd0;
     end else begin
-      state       <= state_next;
-      channel_ack <= (state_next == ANSWER);
+      state        <= state_next;
+      channel_ack  <= (state_next == ANSWER);
+      channel_busy <= (state_next != IDLE);
 
       if ((state == IDLE || state == ANSWER) && !request) begin
         seen_low <= 1'b1;
@@ -231,10 +249,8 @@ module registers_sample (
     end else begin
       table_request_a <= (state_next == TABLE) && (hit_broadcast || !table_reader);
       table_request_b <= (state_next == TABLE) && (hit_broadcast ||  table_reader);
-      table_en_a      <= (state == TABLE) && (table_step == 3'd1 || (hit_broadcast && table_step == 3'd2)) &&
-                         (hit_broadcast || !table_reader);
-      table_en_b      <= (state == TABLE) && (table_step == 3'd1 || (hit_broadcast && table_step == 3'd2)) &&
-                         (hit_broadcast ||  table_reader);
+      table_en_a      <= (state == TABLE) && (table_step == 3'd1) && (hit_broadcast || !table_reader);
+      table_en_b      <= (state == TABLE) && (table_step == 3'd1) && (hit_broadcast ||  table_reader);
     end
   end
 
@@ -344,12 +360,11 @@ module registers_sample (
   // table access fields
   always_ff @(posedge clk_busy) begin
     if (state == DECODE) begin
-      table_write <= command_write;
-      table_addr  <= command_address[7:1];
-      table_wdata <= {command_wdata, table_low};
-      table_lane  <= command_address[8] && !hit_broadcast;
-    end else if (state == TABLE && table_step == 3'd2) begin
-      table_lane <= 1'b1;
+      table_write     <= command_write;
+      table_addr      <= command_address[7:1];
+      table_wdata     <= {command_wdata, table_low};
+      table_lane      <= command_address[8];
+      table_broadcast <= hit_broadcast;
     end
   end
 
@@ -429,9 +444,10 @@ module registers_sample (
     end
   end
 
+  // the answer is fixed in decode and never written in the answer state
   always_ff @(posedge clk_busy) begin
-    if (state_next == ANSWER) begin
-      channel_error <= (state == DECODE) && answer_error;
+    if (state == DECODE) begin
+      channel_error <= answer_error;
     end
 
     if (state == DECODE && (answer_error || command_write)) begin

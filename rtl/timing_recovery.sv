@@ -18,6 +18,7 @@ module timing_recovery (
   input  logic        table_en,
   input  logic        table_write,
   input  logic        table_lane,
+  input  logic        table_broadcast,
   input  logic [6:0]  table_addr,
   input  logic [63:0] table_wdata,
   output logic [63:0] table_rdata,
@@ -151,8 +152,8 @@ module timing_recovery (
 
   // Register accesses come only while the loop is stopped, so the port
   // simply takes the address when table_en is high.
-  assign table_select_0 = table_en && !table_lane;
-  assign table_select_1 = table_en && table_lane;
+  assign table_select_0 = table_en && (!table_lane || table_broadcast);
+  assign table_select_1 = table_en && ( table_lane || table_broadcast);
 
   table_ram u_table_0 (
     .clk        (clk),

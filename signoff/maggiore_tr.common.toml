@@ -78,8 +78,9 @@ reason = "asserted asynchronously at the pin and released through the two-flop r
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.u_port.channel_request", "u_registers.u_sample.channel_ack"]
-reason = "levels of the four-phase request channel, each taken by a two-flop sync_bit in the other domain"
+from   = ["u_registers.u_port.channel_request", "u_registers.u_sample.channel_ack",
+          "u_registers.u_sample.channel_busy"]
+reason = "levels of the four-phase request channel and the sample side's busy level, each taken by a two-flop sync_bit in the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
