@@ -377,6 +377,31 @@ $(BUILD)/reports/tapset_hold_ff.rpt: $(RESULTS)/6_final.odb flow/tapset_hold.tcl
 	grep -E "^(PASS|FAIL)  tapset_hold" $@.log || { tail -20 $@.log; exit 1; }; \
 	[ $$status -eq 0 ] && grep -q "^PASS  tapset_hold" $@.log && mv $@.log $@
 
+# Setup from scan_en to every SE pin of the scan flops and clock gates in the
+# shift mode, at SS on the final database
+SCAN_ENABLE_RPT = $(BUILD)/reports/scan_enable_timing.rpt
+
+scan-enable-timing: $(SCAN_ENABLE_RPT)
+
+scan_enable_check = LAYOUT_IN=$(RESULTS)/6_final.odb REPORT_SDC=$(1) REPORT_SPEF=$(BUILD)/reports/scan_shift_ss.spef \
+                      CORNER_LIBS="$(VIEW_LIBS_ss)" $(LAYOUT_SCRIPT) checks/scan_enable_timing.tcl > $(2) 2>&1
+
+$(SCAN_ENABLE_RPT): $(BUILD)/reports/timing_scan_shift_ss.rpt checks/scan_enable_timing.tcl $(SHIFT_SDC)
+	@$(call scan_enable_check,$(SHIFT_SDC),$@.log); \
+	$(VERDICT) scan_enable_timing $@.log $$? && mv $@.log $@
+
+# The check must fail with scan_en held at 1 by case analysis.
+SCAN_ENABLE_FAULT_DIR = $(BUILD)/faults/scan_enable_case
+
+.PHONY: scan-enable-timing fault-scan-enable-case
+fault-scan-enable-case: $(BUILD)/reports/timing_scan_shift_ss.rpt
+	@mkdir -p $(SCAN_ENABLE_FAULT_DIR)
+	@{ cat $(SHIFT_SDC); echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(SCAN_ENABLE_FAULT_DIR)/scan_shift.sdc
+	@$(call scan_enable_check,$(SCAN_ENABLE_FAULT_DIR)/scan_shift.sdc,$(SCAN_ENABLE_FAULT_DIR)/check.log); \
+	if line=$$(grep -m1 "^FAIL  scan_enable_timing  .*no timed setup path" $(SCAN_ENABLE_FAULT_DIR)/check.log); then \
+	  echo "PASS  fault_scan_enable_case  caught: $$line"; \
+	else echo "FAIL  fault_scan_enable_case  the check did not fail with scan_en held by case analysis"; exit 1; fi
+
 image: $(BUILD)/layout.png
 
 # Small copy of the layout picture for the README, committed with its source
@@ -442,6 +467,8 @@ signoff: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	$(MAKE) views || status=1; \
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) tapset-hold || status=1; \
+	$(MAKE) scan-enable-timing || status=1; \
+	$(MAKE) fault-scan-enable-case || status=1; \
 	exit $$status
 
 # Chip integration keeps release 1.3's pins: the abstract's pin shapes must
@@ -493,7 +520,7 @@ FLOW_GATE_DIR = build/ci/flow_gate
 
 # Each step is a make call of its own, so that it sees the databases that the
 # step before it wrote. The first step that fails ends the run.
-CI_STEPS = grade-files-check ci-signoff ci-mutants $(CI_FLOW_TARGET) equivalence early checks flow-gate
+CI_STEPS = grade-files-check ci-signoff ci-mutants $(CI_FLOW_TARGET) equivalence early checks flow-gate scan-enable-timing
 
 ci:
 	@passed=0; \

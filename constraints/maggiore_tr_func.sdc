@@ -143,13 +143,13 @@ set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_reg]
 # ------------------------------------------------------------------------------
 
 if {[info exists ::SIGNOFF_MODE]} {
-  # The SoC's test controller holds scan_en and test_mode low in mission mode
-  # and changes them only with the clocks at the 100 MHz shift rate, where the
-  # scan_shift mode times them.
+  # The SoC's test controller holds scan_en and test_mode low in mission mode.
+  # It changes scan_en only with the clocks at the 100 MHz shift rate, where
+  # the scan_shift mode times it, and sets test_mode with the clocks stopped.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # The layout flow leaves both ports free, so that the shift and scan-enable
   # paths get hold repair. Their setup at the mission period is no
-  # requirement, for the reason above, and is left to the scan_shift mode.
+  # requirement, for the reasons above.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

@@ -30,10 +30,10 @@ if {$propagated} {
 # Shift setup
 # ------------------------------------------------------------------------------
 
-# Shift mode holds scan_en high, so every scan flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode holds the reset synchronizer outputs inactive during shift.
+# test_mode holds the reset synchronizer outputs inactive during shift. The
+# SoC sets it with the clocks stopped and keeps it for the whole test.
+# scan_en stays free, so that its paths to the scan flops and clock gates
+# are timed from its input delay.
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -140,3 +140,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_sample]
 set_max_delay 689.6 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_reg]
 # No hold requirement across the clocks.
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_reg]
+
+# scan_en is timed on clk_sample but also switches the scan flops and clock
+# gates of clk_reg. Those paths get one shift period, input delay included,
+# in place of the crossing bound.
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
