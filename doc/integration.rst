@@ -291,10 +291,13 @@ listed below. Chain n runs from scan_in[n] to scan_out[n].
    ==========================  ==========  =====  =============
 
 In the scan_shift mode both clocks shift at 100 MHz with ``scan_en`` and
-``test_mode`` held at 1. ``scan_en`` selects the scan input of every scan
-flop and opens every clock gate through its test enable. ``test_mode`` holds
-both reset synchronizer outputs inactive, so the reset ports have no effect
-while it is high. In mission mode both are held at 0.
+``test_mode`` at 1. ``scan_en`` selects the scan input of every scan flop
+and opens every clock gate through its test enable. Its budget is 50% of
+the shift period, and the scan_shift SDC times it to every SE pin, those of
+clk_reg registers within one shift period. ``test_mode`` holds both reset
+synchronizer outputs inactive, so the reset ports have no effect while it
+is high. It is set with the clocks stopped, and both SDCs hold it by case
+analysis. In mission mode both are held at 0.
 
 9 Release 1.3
 =============

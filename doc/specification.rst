@@ -1481,7 +1481,11 @@ stage it passes.
    scan_out[n]   data      last flop of chain n
    ============  ========  ==================================================
 
-In mission mode ``scan_en`` and ``test_mode`` are held low.
+In mission mode ``scan_en`` and ``test_mode`` are held low. ``scan_en``
+changes only with the clocks at the shift rate, and the scan_shift mode
+times it from its input delay, 50% of the 10 ns shift period, to every SE
+pin of the scan flops and clock gates. ``test_mode`` is set with the clocks
+stopped and is held by case analysis in every mode.
 
 8 Floorplan
 ===========
@@ -1642,7 +1646,9 @@ or in the 10 um square at the inner corner, and the tap sets sit on the
 north edge, away from the inner corner. Every wire between the two arms
 passes the inner corner, so elastic buffer A stands 20 um east of it. At
 10 um the global route of R12 overflowed along its pin edge. Reader B's side
-of the aligner is placed east of buffer B, which therefore faces east. No row
+of the aligner is placed east of buffer B, which therefore faces east.
+Reader A's side is placed between the two buffers, with the output stage
+south of it, so buffer A faces east too (run R113). No row
 lies within 4 um of a macro's side or 2 um of its top and bottom, and
 none within 4 um of an elastic buffer's top and bottom (BUFFER_CHANNEL):
 a wire that crosses a buffer has only M6 above it, and these channels,
@@ -1667,7 +1673,7 @@ R22 overflowed there.
    B (u_tapset_b)  R0      106.6 to 118.8   126.1 to 138.3
    ==============  ======  ===============  ===============
 
-The write words still share 7.7 um of rows. The macros of run R62 are placed
+The write words still share 7.7 um of rows. The macros are placed
 as listed below (lower left corner).
 
 .. table:: Macro placement
@@ -1679,7 +1685,7 @@ as listed below (lower left corner).
    u_tr_a.u_table_1.u_macro      fakeram7_128x64      MY      1.08, 102.91      east, u_tr_a
    u_tr_b.u_table_0.u_macro      fakeram7_128x64      R0      107.51, 1.10      west, u_tr_b
    u_tr_b.u_table_1.u_macro      fakeram7_128x64      R0      107.51, 24.86     west, u_tr_b
-   u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    R0      89.12, 74.16      west, aligner
+   u_aligner.u_buffer_a.u_macro  fakeregfile_64x64    MY      89.12, 74.16      east, aligner A
    u_aligner.u_buffer_b.u_macro  fakeregfile_64x64    MY      117.48, 74.16     east, aligner B
    u_control.u_tapset_a.u_macro  fakeram7_64x256      R180    29.96, 106.58     east, control
    u_control.u_tapset_b.u_macro  fakeram7_64x256      R0      120.11, 106.56    west, control

@@ -86,17 +86,21 @@ place_sram fakeram7_64x256 *u_control*u_tapset_b* $x $y R0
 # Elastic buffers: beyond the inner corner
 # ------------------------------------------------------------------------------
 
-# The aligner sits at the inner corner and along the south arm's inner end,
-# and buffer A faces west towards it. Every wire between the two arms passes
-# the inner corner, so buffer A stands twice the corner clearance east of it.
-# At one clearance the global route overflowed along its pin edge. Half the
-# corner clearance above the notch keeps both buffers below the tap sets.
+# The aligner sits along the south arm's inner end. Every wire between the
+# two arms passes the inner corner, so buffer A stands twice the corner
+# clearance east of it. At one clearance the global route overflowed along
+# its pin edge. Half the corner clearance above the notch keeps both buffers
+# below the tap sets. Reader A's side of the aligner is placed between the
+# two buffers, with the output stage south of it, so buffer A's pins face
+# east. Facing west, they were reached round the macro, and an inclusive
+# region that held the side west of the buffer left 20 tracks of global-route
+# overflow and lost 3 ps of setup and hold.
 set y [expr {$notch + $corner / 2}]
 set x [expr {$notch + 2 * $corner}]
-place_sram fakeregfile_64x64 *u_aligner*u_buffer_a* $x $y R0
+place_sram fakeregfile_64x64 *u_aligner*u_buffer_a* $x $y MY
 
 # Reader B's side of the aligner is placed east of buffer B, so its pins face
-# east, with the clear band beyond them.
+# east too, with the clear band beyond them.
 set x [expr {$x + $buffer_width + 2 * $band}]
 place_sram fakeregfile_64x64 *u_aligner*u_buffer_b* $x $y MY
 
