@@ -40,11 +40,17 @@ module tb;
   logic rst_sample_n = 1'b0;
   logic rst_reg_n    = 1'b0;
 
+  // The sample clock stops low while sample_clock_stopped is set, and starts again on the same grid.
+  bit sample_clock_stopped = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", sample_period))
       sample_period = 0.6896;
-    forever
-      #(sample_period / 2.0) clk_sample = ~clk_sample;
+    forever begin
+      #(sample_period / 2.0);
+      if (clk_sample || !sample_clock_stopped)
+        clk_sample = ~clk_sample;
+    end
   end
 
   // the register clock starts at an offset that no multiple of the sample period meets
@@ -161,6 +167,11 @@ module tb;
     if (failures <= 40)
       $display("FAIL %0.3f ns: %s", $realtime, message);
   endtask
+
+  // a rule of the interface document, for failure messages
+  function automatic string rule(string section);
+    return $sformatf("(Maggiore-TR interface, section %s)", section);
+  endfunction
 
   task automatic finish_run();
     $display("summary: %0d failures, %0d output mismatches, %0d output samples compared", failures, mismatches,
@@ -444,33 +455,48 @@ module tb;
     ack_before = (reg_ack === 1'b1);
   end
 
+  // names the case of a transfer that times out
+  string transfer_case = "";
+
   // One transfer. With keep set, reg_req stays high so that the next call follows back to back. The task returns
-  // at the falling edge after the completing edge.
+  // at the falling edge after the completing edge. A transfer late by the rule keeps its request up, because
+  // reg_req must not fall before the acknowledge.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit error, input bit keep = 0);
-    int waited;
+    int    waited;
+    int    running;
+    bit    late;
+    string prefix;
+    prefix = (transfer_case == "") ? "" : {transfer_case, ": "};
     if (reg_req !== 1'b1)
       @(negedge clk_reg);
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
     reg_wdata = data;
-    waited = 1;
+    waited  = 1;
+    running = 1;
+    late    = 0;
     forever begin
       @(posedge clk_reg);
       #1;
       waited++;
+      if (!sample_clock_stopped)
+        running++;
       if (reg_ack === 1'b1)
         break;
-      if (waited > 64 && rst_reg_n && rst_sample_n) begin
-        fail($sformatf("no acknowledge for %s of %h within 64 cycles", write ? "write" : "read", address));
-        break;
+      if (running > 64 && !late && rst_reg_n && rst_sample_n) begin
+        fail($sformatf("%sno acknowledge for %s of %h within 64 cycles with both clocks running %s", prefix,
+                       write ? "write" : "read", address, rule("4.1")));
+        late = 1;
       end
       if (waited > 4000) begin
-        fail($sformatf("no acknowledge for %h at all", address));
+        fail($sformatf("%sno acknowledge for %h at all", prefix, address));
         break;
       end
     end
+    if (late && reg_ack === 1'b1)
+      $display("%s%s of %h answered in cycle %0d", prefix, write ? "write" : "read", address, waited);
     read_data = reg_rdata;
     error     = (reg_error === 1'b1);
     @(posedge clk_reg);
@@ -616,6 +642,35 @@ module tb;
     fmt_read_gate = gate;
     fmt_head      = 3'(head);
     fmt_zone      = 3'(zone);
+  endtask
+
+  // Sideband patterns under which every load is abandoned and the next one follows at once. The read gate is high
+  // for one cycle in every four on set 1, or held high while the zone changes between 1 and 2 every three cycles.
+  localparam int NO_PATTERN   = 0;
+  localparam int GATE_PULSES  = 1;
+  localparam int ZONE_CHANGES = 2;
+
+  int sideband_pattern = NO_PATTERN;
+  int pattern_cycle    = 0;
+
+  always @(negedge clk_sample)
+    if (sideband_pattern != NO_PATTERN) begin
+      fmt_head      = 3'd0;
+      fmt_read_gate = (sideband_pattern == ZONE_CHANGES) || (pattern_cycle % 4 == 0);
+      fmt_zone      = (sideband_pattern == ZONE_CHANGES && (pattern_cycle / 3) % 2 == 1) ? 3'd2 : 3'd1;
+      pattern_cycle++;
+    end
+
+  task automatic start_pattern(int pattern);
+    @(negedge clk_sample);
+    pattern_cycle    = 0;
+    sideband_pattern = pattern;
+    sample_cycles(40);
+  endtask
+
+  task automatic stop_pattern();
+    sideband_pattern = NO_PATTERN;
+    drive_gate(0, 0, 1);
   endtask
 
   task automatic wait_idle();
@@ -834,6 +889,360 @@ module tb;
     expect_register(STAGE_ADDRESS + 12'd7, model.read_register(STAGE_ADDRESS + 12'd7), 32'hFFFF_FFFF);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Register crossing against resets and a stopped sample clock
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] SLICER_RESET = 32'h0000_4020;
+
+  // register cycles, for bounded polls
+  int register_cycle = 0;
+
+  always @(posedge clk_reg)
+    register_cycle++;
+
+  // polls PORT_STATUS until the sample domain is out of reset and the crossing is idle
+  task automatic wait_channel_idle(string what);
+    logic [31:0] data;
+    bit          error;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      access(0, PORT_STATUS_ADDRESS, 32'd0, data, error);
+      if (!error && data[2:0] == 3'b000)
+        return;
+    end
+    fail($sformatf("%s: PORT_STATUS still reads %h after 60 reads %s", what, data, rule("8.3")));
+  endtask
+
+  // polls CHANNEL_BUSY for at most the given register cycles
+  task automatic wait_channel_free(int limit, output bit busy);
+    logic [31:0] data;
+    bit          error;
+    int          start;
+    start = register_cycle;
+    busy  = 1;
+    while (busy && register_cycle - start < limit) begin
+      access(0, PORT_STATUS_ADDRESS, 32'd0, data, error);
+      busy = error || data[1] !== 1'b0;
+    end
+  endtask
+
+  // one transfer with rst_sample_n low for the given periods, from the given periods after reg_req rises
+  task automatic reset_against_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input real start, input int periods, output logic [31:0] read_data,
+                                      output bit error);
+    fork
+      access(write, address, data, read_data, error);
+      begin
+        wait (reg_req === 1'b1);
+        #(start * sample_period);
+        pulse_sample_reset(periods);
+      end
+    join
+  endtask
+
+  // One transfer cut off by rst_reg_n, low for five cycles from the given cycle after reg_req rises. A transfer
+  // answered before the reset is completed as usual, and nothing is then cut off.
+  task automatic cut_by_register_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       input int cycles, output bit answered);
+    @(negedge clk_reg);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    answered  = 0;
+    repeat (cycles) begin
+      @(posedge clk_reg);
+      #1;
+      if (reg_ack === 1'b1 && !answered) begin
+        answered = 1;
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+      end
+    end
+    @(negedge clk_reg);
+    #0.9;
+    rst_reg_n     = 1'b0;
+    port_checking = 0;
+    reg_req       = 1'b0;
+    repeat (5)
+      @(posedge clk_reg);
+    #0.3;
+    rst_reg_n     = 1'b1;
+    port_checking = 1;
+  endtask
+
+  // Writes across a short sample reset. Every reset of the sweep begins before the port raises the channel
+  // request, 10 ns after reg_req at the earliest, so the sample side cannot have executed the write before it.
+  // SLICER returns to its reset value, and the tables keep their words.
+  task automatic error_answer_changes_nothing();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] word;
+    logic [11:0] address;
+    bit          error;
+    int          refused;
+    string       where;
+
+    // SLICER
+    refused = 0;
+    for (int step = 0; step <= 24; step++) begin
+      where = $sformatf("SLICER write, 4-cycle sample reset %0.1f cycles after reg_req", real'(step) / 2.0);
+      reset_against_access(1, SLICER_ADDRESS, 32'h0000_1005, real'(step) / 2.0, 4, data, error);
+      wait_channel_idle(where);
+      read_register(SLICER_ADDRESS, value);
+      if (error && value !== SLICER_RESET)
+        fail($sformatf("%s: reg_error, but SLICER reads %h, not %h %s", where, value, SLICER_RESET, rule("8.3")));
+      if (!error && value !== 32'h0000_1005)
+        fail($sformatf("%s: no reg_error, but SLICER reads %h, not 00001005 %s", where, value, rule("4.1")));
+      if (!error)
+        model.write_register(SLICER_ADDRESS, 32'h0000_1005);
+      refused += error;
+    end
+    $display("SLICER writes across a sample reset: %0d of 25 answered with reg_error", refused);
+
+    // high half of a table word, reader B, lane 1, a new phase each time
+    refused = 0;
+    for (int step = 0; step <= 24; step++) begin
+      address  = TABLE_ADDRESS + 12'h300 + 12'(2 * ((5 * step + 3) % 128));
+      where    = $sformatf("TABLE %h write, 4-cycle sample reset %0.1f cycles after reg_req", address + 12'd1,
+                           real'(step) / 2.0);
+      previous = {model.read_register(address + 12'd1), model.read_register(address)};
+      written  = previous ^ 64'h0000_5A5A_0000_A5A5 ^ 64'(step);
+      write_register(address, written[31:0]);
+      reset_against_access(1, address + 12'd1, written[63:32], real'(step) / 2.0, 4, data, error);
+      wait_channel_idle(where);
+      read_register(address, word[31:0]);
+      read_register(address + 12'd1, word[63:32]);
+      if (error && word !== previous)
+        fail($sformatf("%s: reg_error, but the word reads %h, not %h %s", where, word, previous, rule("8.3")));
+      if (!error && word !== written)
+        fail($sformatf("%s: no reg_error, but the word reads %h, not %h %s", where, word, written, rule("4.1")));
+      write_register(address, previous[31:0]);
+      write_register(address + 12'd1, previous[63:32]);
+      refused += error;
+    end
+    $display("table writes across a sample reset: %0d of 25 answered with reg_error", refused);
+    configure(0, 3);
+  endtask
+
+  // Refused table writes with a short sample reset at the answer. The read gate stays high through the reset, so
+  // a read starts again after it.
+  task automatic refusal_kept_across_reset();
+    logic [31:0] data;
+    logic [63:0] previous;
+    logic [63:0] word;
+    bit          error;
+    string       where;
+    configure(0, 3);
+    previous = {model.read_register(TABLE_ADDRESS + 12'h013), model.read_register(TABLE_ADDRESS + 12'h012)};
+    for (int step = 0; step <= 15; step++) begin
+      where = $sformatf("TABLE 413 write while reader A's loop runs, 4-cycle sample reset %0.1f cycles after reg_req",
+                        20.0 + real'(step) / 2.0);
+      drive_gate(1, 0, 1);
+      sample_cycles(60);
+      write_register(TABLE_ADDRESS + 12'h012, 32'h1111_1111);
+      reset_against_access(1, TABLE_ADDRESS + 12'h013, 32'h0222_2222, 20.0 + real'(step) / 2.0, 4, data, error);
+      if (!error)
+        fail($sformatf("%s: answered without reg_error %s", where, rule("4.2")));
+      drive_gate(0, 0, 1);
+      wait_idle();
+      wait_channel_idle(where);
+      read_register(TABLE_ADDRESS + 12'h012, word[31:0]);
+      read_register(TABLE_ADDRESS + 12'h013, word[63:32]);
+      if (word !== previous)
+        fail($sformatf("%s: the word reads %h, not %h %s", where, word, previous, rule("4.2")));
+    end
+    configure(0, 3);
+  endtask
+
+  // Broadcasts across a short sample reset. A broadcast answered with reg_error may have been executed before the
+  // reset, and then all four tables hold the new word.
+  task automatic broadcast_whole_or_absent();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] word;
+    int          phase;
+    int          old_count;
+    int          new_count;
+    int          outcomes [3];
+    bit          error;
+    string       where;
+    string       found;
+    outcomes = '{0, 0, 0};
+    for (int step = 0; step <= 80; step++) begin
+      phase = (11 + 29 * step) % 128;
+      word  = sinc.words[phase];
+      value = 32'h0BBB_0000 | 32'(step);
+      where = $sformatf("TABLE_BROADCAST write at phase %0d, 5-cycle sample reset %0.1f cycles after reg_req", phase,
+                        real'(step) / 2.0);
+
+      // distinct high halves at the phase, then the broadcast
+      write_register(TABLE_ADDRESS + 12'(2 * phase), word[31:0]);
+      for (int table_index = 0; table_index < 4; table_index++)
+        write_register(TABLE_ADDRESS + 12'(256 * table_index + 2 * phase + 1), 32'h0AAA_00C0 | 32'(table_index));
+      write_register(BROADCAST_ADDRESS + 12'(2 * phase), word[31:0]);
+      reset_against_access(1, BROADCAST_ADDRESS + 12'(2 * phase + 1), value, real'(step) / 2.0, 5, data, error);
+      wait_channel_idle(where);
+
+      // all four old or all four new
+      old_count = 0;
+      new_count = 0;
+      found     = "";
+      for (int table_index = 0; table_index < 4; table_index++) begin
+        read_register(TABLE_ADDRESS + 12'(256 * table_index + 2 * phase + 1), data);
+        old_count += (data === (32'h0AAA_00C0 | 32'(table_index))) ? 1 : 0;
+        new_count += (data === value) ? 1 : 0;
+        found = {found, $sformatf(" %h", data)};
+      end
+      if (old_count != 4 && new_count != 4)
+        fail($sformatf("%s: reg_error %0d, the tables read%s, neither all old nor all new %s", where, error, found,
+                       rule("8.3")));
+      else if (!error && new_count != 4)
+        fail($sformatf("%s: no reg_error, but the tables read%s %s", where, found, rule("4.1")));
+      outcomes[error ? (new_count == 4 ? 1 : 0) : 2]++;
+
+      write_register(BROADCAST_ADDRESS + 12'(2 * phase), word[31:0]);
+      write_register(BROADCAST_ADDRESS + 12'(2 * phase + 1), word[63:32]);
+    end
+    $display("broadcasts across a sample reset: %0d refused, %0d executed and answered with reg_error, %0d executed",
+             outcomes[0], outcomes[1], outcomes[2]);
+    configure(0, 3);
+  endtask
+
+  // accesses after a register reset that cut one off
+  task automatic no_stale_answer_after_register_reset();
+    logic [255:0] staged;
+    logic [255:0] word;
+    logic [31:0]  data;
+    bit           answered;
+    bit           busy;
+    bit           error;
+    int           held;
+    string        where;
+    int           cut_cycles [5] = '{10, 7, 6, 5, 4};
+
+    // tap-set read command waiting for its grant while the read gate pulses, at the rated clocks
+    write_register(ACQ_LENGTH_ADDRESS, 32'h0000_1234);
+    foreach (cut_cycles[index]) begin
+      where = $sformatf("ACQ_LENGTH read after a register reset %0d cycles into a tap-set read, read gate pulsing",
+                        cut_cycles[index]);
+      staged = tap_word(0, 30 + index);
+      for (int part = 0; part < 8; part++)
+        write_register(STAGE_ADDRESS + 12'(part), staged[32 * part +: 32]);
+      start_pattern(GATE_PULSES);
+      transfer_case = where;
+      cut_by_register_reset(1, TAPSET_CMD_ADDRESS, 32'h0000_0101, cut_cycles[index], answered);
+      if (answered)
+        $display("%s: the command was answered before the reset", where);
+      wait_channel_free(200, busy);
+      if (busy)
+        fail($sformatf("%s: CHANNEL_BUSY still 1 after 200 cycles with both clocks running %s", where, rule("8.2")));
+      fork
+        access(0, ACQ_LENGTH_ADDRESS, 32'd0, data, error);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (30)
+            @(posedge clk_reg);
+          stop_pattern();
+        end
+      join
+      transfer_case = "";
+      if (!error && data !== 32'h0000_1234)
+        fail($sformatf("%s: answered %h without reg_error, not 00001234 %s", where, data, rule("4.1")));
+      wait_model_quiet();
+      wait_channel_idle(where);
+
+      // the cut-off command was executed once or not at all
+      for (int part = 0; part < 8; part++) begin
+        read_register(STAGE_ADDRESS + 12'(part), data);
+        word[32 * part +: 32] = data;
+      end
+      if (word === model.control.tapsets[1][1])
+        model.write_register(TAPSET_CMD_ADDRESS, 32'h0000_0101);
+      else if (word !== staged)
+        fail($sformatf("%s: the staging word reads %h, neither as staged nor set 1 of reader B %s", where, word,
+                       rule("8.2")));
+      expect_register(ACQ_LENGTH_ADDRESS, 32'h0000_1234, 32'hFFFF_FFFF);
+    end
+
+    // table read cut off with the sample clock stopped, then a read or a write
+    write_register(TABLE_ADDRESS + 12'h20E, 32'h89AB_CDEF);
+    write_register(TABLE_ADDRESS + 12'h20F, 32'h0123_4567);
+    held = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int stop = 16; stop <= 21; stop++) begin
+        stopped_clock_register_reset(variant == 1, stop, busy);
+        held += busy;
+      end
+    $display("register resets with clk_sample stopped: CHANNEL_BUSY held until the clock started in %0d of 12", held);
+    write_register(TABLE_ADDRESS + 12'h20E, sinc.words[7][31:0]);
+    write_register(TABLE_ADDRESS + 12'h20F, sinc.words[7][63:32]);
+    configure(0, 3);
+  endtask
+
+  // A read of TABLE 60E is cut off by a register reset with clk_sample stopped the given cycles after reg_req
+  // rises. CHANNEL_BUSY may stay high while the sample side holds the cut-off read, so the clock starts again ten
+  // cycles into the next access, or after 200 cycles of CHANNEL_BUSY.
+  task automatic stopped_clock_register_reset(input bit write, input int stop, output bit held);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] kept;
+    bit          answered;
+    bit          busy;
+    bit          error;
+    string       name;
+    string       where;
+    name  = write ? "SLICER write" : "ACQ_LENGTH read";
+    where = $sformatf("%s after a register reset cut off a TABLE 60E read, clk_sample stopped %0d cycles after reg_req",
+                      name, stop);
+    value = 32'h0000_1A2B + 32'(stop);
+    kept  = model.read_register(SLICER_ADDRESS);
+    fork
+      cut_by_register_reset(0, TABLE_ADDRESS + 12'h20E, 32'd0, 6, answered);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (stop)
+          @(posedge clk_sample);
+        sample_clock_stopped = 1;
+      end
+    join
+    transfer_case = where;
+    wait_channel_free(200, held);
+    if (!held) begin
+      fork
+        access(write, write ? SLICER_ADDRESS : ACQ_LENGTH_ADDRESS, value, data, error);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (10)
+            @(posedge clk_reg);
+          sample_clock_stopped = 0;
+        end
+      join
+    end else begin
+      sample_clock_stopped = 0;
+      wait_channel_free(200, busy);
+      if (busy)
+        fail($sformatf("%s: CHANNEL_BUSY still 1 200 cycles after clk_sample started %s", where, rule("8.2")));
+      access(write, write ? SLICER_ADDRESS : ACQ_LENGTH_ADDRESS, value, data, error);
+    end
+    transfer_case = "";
+    if (!write && !error && data !== 32'h0000_1234)
+      fail($sformatf("%s: answered %h without reg_error, not 00001234 %s", where, data, rule("4.1")));
+    wait_channel_idle(where);
+
+    // a write answered without reg_error is executed, one answered with it changes nothing
+    if (write) begin
+      read_register(SLICER_ADDRESS, data);
+      if (!error && data !== value)
+        fail($sformatf("%s: no reg_error, but SLICER reads %h, not %h %s", where, data, value, rule("4.1")));
+      if (error && data !== kept)
+        fail($sformatf("%s: reg_error, but SLICER reads %h, not %h %s", where, data, kept, rule("4.2")));
+      model.write_register(SLICER_ADDRESS, data);
+    end
+  endtask
+
   task automatic test_reset_sample();
     logic [31:0]  data;
     logic [255:0] previous;
@@ -949,6 +1358,11 @@ module tb;
       fail($sformatf("STATE reads %h after a reset that cut a read", data));
     after_sample_reset();
     configure(0, 3);
+
+    // short sample resets against accesses in the crossing
+    error_answer_changes_nothing();
+    refusal_kept_across_reset();
+    broadcast_whole_or_absent();
     read_sector(1500, 0, 4);
     check_tapset(0, 4, "read after the resets");
   endtask
@@ -1012,6 +1426,9 @@ module tb;
     check_tapset(0, 6, "read across a register reset");
     check_tapset(1, 6, "read across a register reset");
     expect_status("read across a register reset");
+
+    // register resets that cut off an access the sample side still holds
+    no_stale_answer_after_register_reset();
   endtask
 
   task automatic test_reset_gated();
@@ -1130,8 +1547,70 @@ module tb;
     check_tapset(1, 7, "cancelled store of reader B");
     check_tapset(0, 7, "store beside a cancelled one of reader B");
 
+    // tap-set commands while every load is abandoned
+    tapset_grant_while_loading();
+
     // adaptation through the lower output bound
     bound_adaptation_read();
+  endtask
+
+  // One tap-set command under a sideband pattern. The pattern stops after 100 cycles, so that a command that is
+  // never granted still completes.
+  task automatic tapset_command_while_loading(int pattern, logic [31:0] command, string what);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    if (sideband_pattern != pattern)
+      start_pattern(pattern);
+    transfer_case = what;
+    done = 0;
+    fork
+      begin
+        access(1, TAPSET_CMD_ADDRESS, command, data, error);
+        done = 1;
+      end
+      begin
+        for (int cycle = 0; cycle < 100 && !done; cycle++)
+          @(posedge clk_reg);
+        if (!done)
+          stop_pattern();
+      end
+    join
+    transfer_case = "";
+    if (error)
+      fail($sformatf("%s: answered with reg_error %s", what, rule("4.2")));
+    else
+      model.write_register(TAPSET_CMD_ADDRESS, command);
+  endtask
+
+  task automatic tapset_grant_while_loading();
+    logic [255:0] word;
+    logic [31:0]  data;
+    string        what;
+    for (int pattern = GATE_PULSES; pattern <= ZONE_CHANGES; pattern++) begin
+      what = (pattern == GATE_PULSES) ? "read gate high one cycle in four" :
+                                        "read gate high, zone changing every three cycles";
+
+      // read command of set 1 of reader B, then the staging words
+      tapset_command_while_loading(pattern, 32'h0000_0101, {"tap-set read command, ", what});
+      for (int part = 0; part < 8; part++) begin
+        read_register(STAGE_ADDRESS + 12'(part), data);
+        if (data !== model.control.tapsets[1][1][32 * part +: 32])
+          fail($sformatf("tap-set read command, %s: staging word %0d reads %h, set 1 of reader B holds %h %s", what,
+                         part, data, model.control.tapsets[1][1][32 * part +: 32], rule("5.13")));
+      end
+
+      // store command of a new word, then the set once the pattern has stopped
+      word = tap_word(pattern - 1, 20 + pattern);
+      for (int part = 0; part < 8; part++)
+        write_register(STAGE_ADDRESS + 12'(part), word[32 * part +: 32]);
+      tapset_command_while_loading(pattern, {15'd0, 1'b1, 7'd0, 1'(pattern - 1), 2'd0, 6'(10 + pattern)},
+                                   {"tap-set store command, ", what});
+      if (sideband_pattern != NO_PATTERN)
+        stop_pattern();
+      wait_model_quiet();
+      check_tapset(pattern - 1, 10 + pattern, {"tap-set store command, ", what, " ", rule("5.13")});
+    end
   endtask
 
   task automatic test_tables();
