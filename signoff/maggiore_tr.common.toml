@@ -66,14 +66,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from   = ["rst_sample_n"]
 to     = ["u_reset_sync_sample.first_stage", "u_reset_sync_sample.second_stage"]
-modes  = ["func"]
+modes  = ["func", "scan_shift"]
 reason = "asserted asynchronously at the pin and released through the two-flop reset synchronizer of clk_sample"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_reg_n"]
 to     = ["u_reset_sync_reg.first_stage", "u_reset_sync_reg.second_stage"]
-modes  = ["func"]
+modes  = ["func", "scan_shift"]
 reason = "asserted asynchronously at the pin and released through the two-flop reset synchronizer of clk_reg"
 
 [[crossing]]
