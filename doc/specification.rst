@@ -1603,7 +1603,10 @@ The output stage, which adds the two halves' partial sums, followed them:
 in R72 its adders and the detector port registers lie in the west arm just
 above the notch, 10 to 30 um west of the inner corner, and the detector
 outputs run about 100 um east to their pins, within their 45% budget. In
-R62 the output stage lay at the east edge of the body, beside the pins.
+R62 the output stage lay at the east edge of the body, beside the pins,
+and so it does again in release 1.5 (run R113), whose placer puts 70% of
+reader B's half in the west arm, 75% of reader A's half in the body and
+reader A's side of the aligner between the elastic buffers.
 The placement density is 0.60, because in P14 the placer split one
 half between the west arm and the body, across the inner corner, and its
 adder trees then ran over long wires. The placer aims at 85% of the routing
