@@ -127,6 +127,11 @@ stage does not give. Area is standard-cell area from the stage's database.
    R109  final         threshold recovery in the chain       +16.4      0          +8.9      2 tr      \-     \-        power_recovery
    R110  final         R109 again in ``make signoff``        +16.4      0          +8.9      2 tr      0      63.4      power_recovery
    R111  final         CI pre-test, clean clone, empty HOME  \-         \-         \-        2 tr      0      \-        power_recovery
+   R112  final         crossing mends, buffer A facing west  +13.1      0          +9.4      1 tr      0      63.2      crossing_repairs
+   T1    final         R112 with a region for side A         +10.4      0          +5.9      20 tr     \-     \-        crossing_repairs
+   R113  final         buffer A turned to face east          +13.7      0          +9.3      0 tr      0      63.2      crossing_repairs
+   R114  final         R113 again in ``make signoff``        +16.0      0          +9.1      0 tr      0      63.2      crossing_repairs
+   R115  final         CI pre-test, clean clone, empty HOME  \-         \-         \-        0 tr      0      \-        crossing_repairs
    ====  ============  ====================================  =========  =========  ========  ========  =====  ========  =======
 
 Overflow for placement runs is the placer's routing estimate of the top 1%
@@ -179,6 +184,15 @@ over the limit. R106 rebuilt R105's final DEF with the same SHA-256. Slack
 of R108 is the recovery stage's own extraction; of R109 sign-off's (S76),
 built in a scratch copy with the stage in the chain; and R110 rebuilt
 R109's final DEF, with the same SHA-256, from commit ``605fa7e``.
+R112 to R115 are release 1.5's crossing repairs (``runs/crossing_repairs.rst``),
+built at 666.6 ps from the mended RTL. Their overflow is the router's after
+its first pass; the repair's routes left none. Slack of R112, T1 and R113
+is the flow's own extraction of the final database (``make timing``) at
+666.6 ps, and of R114 sign-off's at grade 1500 (S86). T1 is a trial of
+R112 with a placement region for reader A's side of the aligner. R114
+rebuilt R113's final DEF, with the same SHA-256, from a fresh clone of
+commit ``d621bc1``; a first start of it from ``aadcd64`` was stopped when
+S81 showed that the reset-check fault patch no longer applied.
 
 2 Sign-off runs
 ===============
@@ -356,4 +370,26 @@ listed below with the layout each judged.
    S79   R111    mutant step of the CI pre-test: 26 of 30 and 18 of 20 at
                  both grades, survivors as S72 and S73 (record
                  power_recovery)
+   S80   R112    slack, clocks and power at grade 1500: pass, setup +16.7
+                 ps, hold +9.3 ps, 94.94 mW (record crossing_repairs)
+   S81   R113    grade 1500 with release 1.4's bench: SIGNOFF FAIL, 27
+                 checks passed, crossings failed on the reset synchronizers
+                 in scan_shift, faults on the reset-check patch, record on
+                 the endpoint and exception counts (record
+                 crossing_repairs)
+   S82   R113    crossings at grade 1500 with the reset entries in both
+                 modes: pass, 10 of 10 (record crossing_repairs)
+   S83   RTL     lock, design, bench and coverage at grade 1450 with the
+                 crossing tests: pass (record crossing_repairs)
+   S84   RTL     mutants at grade 1450 with the crossing tests: 26 of 30
+                 and 18 of 20, survivors as S72 (record crossing_repairs)
+   S85   R114    grade 1450 in ``make signoff`` with ``--record``: SIGNOFF
+                 PASS, 29 checks passed, 5 not applicable, setup +39.0 ps,
+                 power 92.06 mW (record crossing_repairs)
+   S86   R114    grade 1500 in the same run: SIGNOFF PASS, 29 checks
+                 passed, 5 not applicable, setup +16.0 ps, power 94.56 mW
+                 (record crossing_repairs)
+   S87   R115    mutant step of the CI pre-test: 26 of 30 and 18 of 20 at
+                 both grades, survivors as S72 and S73 (record
+                 crossing_repairs)
    ====  ======  ===========================================================
