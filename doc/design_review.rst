@@ -26,8 +26,7 @@ aimed at it. Cases 30 to 32 come from a review of the plan of release 1.4's
 power recovery, by one reviewer who was given the requirements, that
 section of the plan, the RTL, specification and integration notes of
 release 1.3 and the tap-set macro's Liberty. Case 33 is a weakness of the
-bench found in release 1.3.1's mutant analysis, which is listed while the
-bench is locked. The plan was corrected as the fix column says, and each
+bench found in release 1.3.1's mutant analysis, which stays listed. The plan was corrected as the fix column says, and each
 finding names the testbench run or flow run that covers it.
 
 2 Findings
@@ -334,9 +333,10 @@ and its cover. Bench runs are named by their ``+test`` argument.
        clamp out of the ECO's copies of RTL, model and bench together.
      - minor
      - ``make signoff`` builds and judges the new layout with the two
-       grades' configurations only. The ECO's files and configurations
-       leave the tree, and releases 1.3.1, 1.3 and 1.2 are built from
-       their own commit. Patches are applied with ``--forward``.
+       grades' configurations only. The ECO's configurations leave the
+       tree, its scripts and patch stay in ``eco/`` outside the build and
+       CI, and releases 1.3.1, 1.3 and 1.2 are built from their own
+       commit. Patches are applied with ``--forward``.
      - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone (R103)
    * - 32
      - The hand-off of release 1.4 is more than a new timing model and
@@ -352,7 +352,7 @@ and its cover. Bench runs are named by their ``+test`` argument.
        inverted read fails on the RTL under seeds 7 and 9 of 1 to 12, and a
        gate-level run that reseeds the bench can fail the same way.
      - low
-     - None while the bench is locked for the power recovery. The weakness
-       is listed in the README, and a gate-level failure from one of those
-       starts is kept and named with its start.
+     - None yet: release 1.5 adds the crossing tests alone to the bench.
+       The weakness is listed in the README, and a gate-level failure from
+       one of those starts is kept and named with its start.
      - no run: the bench is unchanged

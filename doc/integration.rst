@@ -17,10 +17,9 @@ south-west corner, which the analog front end owns. The notch is blocked on
 every layer. Signals use M1 to M7, and M8 and M9 carry the power mesh, which
 the chip grid joins at the macro's M9 pins of each rail. The LEF carries the
 L as an overlap shape in addition to the notch obstruction. Every figure in
-these notes is from layout run R110 of release 1.4, built by ``make
-signoff`` at 666.6 ps, and its sign-off runs, S77 at grade 1450 and S78 at
-grade 1500, unless it names another run. Release 1.4 is not signed off on
-the project's own power goals (section 10).
+these notes is from layout run R114 of release 1.5, built by ``make
+signoff`` at 666.6 ps, and its sign-off runs, S85 at grade 1450 and S86 at
+grade 1500, unless it names another run.
 
 2 Views
 =======
@@ -117,44 +116,46 @@ with the mean arrival of that corner added to an input delay and taken off
 an output delay. The mean arrivals do not depend on the grade and are
 listed below, and each grade's SDC applies its own period to the budgets.
 
-.. table:: Mean clock arrival at the registers, run R110 (ps)
+.. table:: Mean clock arrival at the registers, run R114 (ps)
 
    ==========  ======  ==========  ==========
    Mode        Corner  clk_sample  clk_reg
    ==========  ======  ==========  ==========
-   func        SS      239.994     135.440
-   func        FF      138.127     78.314
-   scan_shift  SS      235.975     137.436
-   scan_shift  FF      131.573     81.418
+   func        SS      242.395     97.033
+   func        FF      141.510     54.963
+   scan_shift  SS      242.395     97.033
+   scan_shift  FF      141.510     54.963
    ==========  ======  ==========  ==========
 
-Release 1.3's were 267.011 and 150.963 ps for clk_sample in the mission
-mode (R81), so every port delay of the hand-off SDCs moves with the new
-tree.
+Release 1.4's were 239.994 and 135.440 ps at SS in the mission mode (R110),
+so every port delay of the hand-off SDCs moves with the new tree. With
+``scan_en`` no longer held by case analysis, the clock gates pass the
+clock in the scan_shift mode too, and its mean arrivals equal the
+mission mode's.
 
 Each stand-alone SDC, read back in plain OpenSTA with only the views'
 netlist and SPEF and the kit's Liberty of its corner, gives the worst slacks
-below (ps). The unconstrained endpoints of scan shift lie behind the clock
-gates, whose test enable holds at 1 in shift and through which OpenSTA
-passes no clock edge. Sign-off times them, and its scan-shift items pass.
+below (ps). No endpoint is unconstrained in either mode, where release 1.4
+left 11,462 in scan shift behind the clock gates that ``scan_en`` held
+open.
 
-.. table:: Hand-off SDCs of R110, worst setup and hold slack (ps)
+.. table:: Hand-off SDCs of R114, worst setup and hold slack (ps)
 
    ==========  ======  ===============  ===============  =============
    Mode        Corner  Grade 1450       Grade 1500       Unconstrained
    ==========  ======  ===============  ===============  =============
-   func        SS      36.4 / 22.0      13.4 / 22.0      0
-   func        FF      196.4 / 8.5      184.9 / 8.5      0
-   scan_shift  SS      336.8 / 32.7     336.8 / 32.7     11,462
-   scan_shift  FF      341.3 / 11.4     341.3 / 11.4     11,462
+   func        SS      36.9 / 18.5      13.9 / 18.5      0
+   func        FF      184.3 / 10.1     172.8 / 10.1     0
+   scan_shift  SS      340.8 / 18.5     340.8 / 18.5     0
+   scan_shift  FF      342.6 / 10.1     342.6 / 10.1     0
    ==========  ======  ===============  ===============  =============
 
 Every port register is clocked within 5% of its clock's period of the mean
 (33.33 ps for clk_sample at grade 1500, 34.48 ps at grade 1450), as the
 budgets assume, and each scan chain ends on a register that is on a mission
-port path already (section 8). Sign-off reads a port skew of 19.8 ps at SS,
-13.7 ps at TT and 11.7 ps at FF for clk_sample, with none of its 63 port
-registers over, and at most 3.6 ps for clk_reg (S72, S73).
+port path already (section 8). Sign-off reads a port skew of 14.0 ps at SS,
+11.0 ps at TT and 11.2 ps at FF for clk_sample, with none of its 64 port
+registers over, and at most 0.9 ps for clk_reg (S85, S86).
 
 The two clocks are asynchronous to each other, and every path between them
 passes a synchronizer in the macro. ``scan_en`` and ``test_mode`` are held
@@ -171,33 +172,33 @@ which the run is in the state named. Standard-cell power is the total less
 the SRAM macros, and the clock network is the clock buffers and clock gates.
 The figures are listed below.
 
-.. table:: Power of the workloads at TT, run R110 (mW)
+.. table:: Power of the workloads at TT, run R114 (mW)
 
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
    Workload                    Grade  Window (ns)  Sequential  Combinational  Clock    Standard cells  SRAM macros
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
-   Full load, both readers     1450   8,280        14.38       24.40          5.56     44.35           32.26
-   Full load, both readers     1500   8,016        14.88       25.32          5.74     45.94           33.29
-   Idle, read gate low         1450   11,997       0.35        0.25           0.38     0.98            1.09
-   Idle, read gate low         1500   11,997       0.36        0.26           0.39     1.00            1.09
-   Reader A alone, B isolated  1450   3,105        7.08        10.70          2.80     20.58           16.65
-   Reader A alone, B isolated  1500   3,006        7.33        11.08          2.89     21.29           17.16
-   Reader B alone, A isolated  1450   3,105        7.31        12.25          3.33     22.88           16.65
-   Reader B alone, A isolated  1500   3,006        7.58        12.83          3.44     23.85           17.16
+   Full load, both readers     1450   8,280        14.35       23.45          6.18     43.97           32.26
+   Full load, both readers     1500   8,016        14.84       24.30          6.38     45.52           33.29
+   Idle, read gate low         1450   12,369       0.37        0.24           0.45     1.06            1.09
+   Idle, read gate low         1500   12,036       0.38        0.24           0.47     1.09            1.09
+   Reader A alone, B isolated  1450   3,105        6.92        11.03          3.20     21.15           16.65
+   Reader A alone, B isolated  1500   3,006        7.16        11.40          3.31     21.87           17.16
+   Reader B alone, A isolated  1450   3,105        7.42        10.91          3.60     21.93           16.65
+   Reader B alone, A isolated  1500   3,006        7.71        11.46          3.72     22.89           17.16
    ==========================  =====  ===========  ==========  =============  =======  ==============  ===========
 
-Idle standard-cell power is 2.2% of full load at both grades, and one
-reader 46.4% and 46.3% (A) or 51.6% and 51.9% (B), against the limits of
-15% and 60%. Reader B alone draws 0.53 mW (1450) and 0.55 mW (1500) more in
-its clock network than reader A alone, where release 1.3 drew 2.4 mW more
-(section 10). The tap-set macros draw their leakage only in idle, so the
-SRAMs' idle power fell from 8.89 to 1.09 mW. The SRAM figures are those of
-their typical Liberty views and are estimates.
+Idle standard-cell power is 2.4% of full load at both grades, and one
+reader 48.1% and 48.0% (A) or 49.9% and 50.3% (B), against the limits of
+15% and 60%. Reader B alone draws 0.40 mW (1450) and 0.41 mW (1500) more in
+its clock network than reader A alone, within the project's goal of 0.5 mW
+(release 1.4: 0.53 and 0.55 mW). The tap-set macros draw their leakage
+only in idle, so the SRAMs' idle power is 1.09 mW. The SRAM figures are
+those of their typical Liberty views and are estimates.
 
 Sign-off's own power check takes the full-load window of the workload run
-and gives 92.50 mW at grade 1450 (S77) and 94.96 mW at grade 1500 (S78),
+and gives 92.06 mW at grade 1450 (S85) and 94.56 mW at grade 1500 (S86),
 the SRAM macros' Liberty power and the 2 mW per active macro that the
-requirements set included (103.6 and 106.4 mW in release 1.3). Grade
+requirements set included (92.50 and 94.96 mW in release 1.4). Grade
 1500's bench runs at 667.2 ps, whose edges miss the register clock's, and
 sign-off reads it as clk_sample at 0.668 ns against the mode's 0.6666 ns.
 
@@ -211,7 +212,7 @@ full-load power of each grade. The worst drop of both rails is at elastic
 buffer B's SRAM. The drops and what remains of 3% for the chip grid are
 listed below.
 
-.. table:: Static IR drop of each rail at full load, run R110
+.. table:: Static IR drop of each rail at full load, run R114
 
    ======  =====  ==================  ===========================
    Rail    Grade  Macro's own drop    Remaining for the chip grid
@@ -219,10 +220,10 @@ listed below.
    VDD     1450   1.69% (11.8 mV)     1.31% (9.2 mV)
    VSS     1450   1.56% (10.9 mV)     1.44% (10.1 mV)
    VDD     1500   1.73% (12.1 mV)     1.27% (8.9 mV)
-   VSS     1500   1.61% (11.2 mV)     1.39% (9.8 mV)
+   VSS     1500   1.60% (11.2 mV)     1.40% (9.8 mV)
    ======  =====  ==================  ===========================
 
-The split is that of release 1.3 within 0.1 mV. The macros count 2 mW
+The split is that of release 1.4 within 0.1 mV. The macros count 2 mW
 each whether or not they are clocked, since a tap-set load can start in
 any read.
 
@@ -276,18 +277,17 @@ mean arrival. Every scan flop has an inverted output, so a chain inverts at
 every stage, and from end to end when its length is odd. The chains are
 listed below. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains, run R110
+.. table:: Scan chains, run R114
 
    ==========================  ==========  =====  =============
    Chains                      Clock       Flops  End to end
    ==========================  ==========  =====  =============
-   0, 1, 5                     clk_sample  405    inverting
-   2, 6, 8, 10, 12, 13         clk_sample  406    non-inverting
-   3, 11, 14                   clk_sample  407    inverting
-   4                           clk_sample  402    non-inverting
-   7                           clk_sample  404    non-inverting
-   9                           clk_sample  401    inverting
-   15                          clk_reg     127    inverting
+   0, 2, 3, 6, 8, 9, 11, 13    clk_sample  406    non-inverting
+   1, 4                        clk_sample  405    inverting
+   5                           clk_sample  399    inverting
+   7, 12, 14                   clk_sample  407    inverting
+   10                          clk_sample  403    inverting
+   15                          clk_reg     131    inverting
    ==========================  ==========  =====  =============
 
 In the scan_shift mode both clocks shift at 100 MHz with ``scan_en`` and
@@ -375,8 +375,34 @@ following changes against release 1.3:
 * The power of every workload and the IR split between the macro and the
   chip grid are new (sections 5 and 6).
 
-Release 1.4 is not signed off on the project's own power goals: the
+Release 1.4 was not signed off on the project's own power goals: the
 standard cells at full load (44.35 and 45.94 mW against 44.3 and 45.9 mW)
 and reader B alone's clock network (0.53 and 0.55 mW over reader A
-alone's, against 0.5 mW) miss them (the README lists each miss).
+alone's, against 0.5 mW) missed them.
+
+11 Release 1.5
+==============
+
+Release 1.5 mends the register crossing, the tap-set grant and the table
+broadcast in the RTL, and times ``scan_en`` in the scan_shift mode, in a
+new layout of the same ports and pins. For chip integration the following
+changes against release 1.4:
+
+* A sample-domain access takes one more clk_sample cycle in the crossing,
+  still 6 to 7 ``clk_reg`` cycles at the rated clocks. After a
+  register-domain reset CHANNEL_BUSY reads 1 until the sample side has
+  finished any access that it took, and while clk_sample is stopped with
+  such an access it stays 1 until the clock runs again (Maggiore-TR
+  interface, section 8.2). Firmware that waits for CHANNEL_BUSY to fall
+  needs no change.
+* A tap-set command is granted within ten clk_sample cycles whatever the
+  read gate does, and a broadcast writes all four tables at one edge.
+* The scan_shift SDC, and the hand-off SDC written from it, time
+  ``scan_en`` from its 50% input delay to every SE pin. ``test_mode`` stays
+  held by case analysis in both modes.
+* The pins, the pin order and the outline are release 1.3's, as ``make
+  views-compare`` checks. Elastic buffer A is turned to face east inside
+  the macro, which changes only its obstructions.
+* The netlist, the timing models, the SPEF and the GDS are new, and the
+  hand-off SDCs carry the new mean clock arrivals of section 4.
 

@@ -2111,14 +2111,15 @@ not. Each is listed below with its bound.
    four-state reset                    no control output unknown after reset
    tap-set input hold at FF            every one of the 528 pins at 0 ps or more
    abstract pins and pin table         equal to release 1.3's
+   scan_en setup in scan_shift at SS   a timed path to every SE pin, 0 ps or more
    ==================================  ===========================================
 
-Release 1.4 adds the power recovery's own goals, each at both grades on the
-one layout. Full-load power, setup and hold are sign-off's figures, set as
+The power recovery of release 1.4 added the goals below, each at both
+grades on the one layout. Full-load power, setup and hold are sign-off's figures, set as
 goals in each grade's configuration. The others come from the project's
 power check at TT with the bench's activity.
 
-.. table:: Own goals of release 1.4
+.. table:: Own power and slack goals
 
    ==========================================  ===============  ===============
    Goal                                        Grade 1450       Grade 1500
