@@ -91,7 +91,8 @@ A reset of one domain alone leaves the other domain running.
 
 An access that reaches the sample domain is executed at most once, and
 never after a sample-domain reset that began before the sample side took
-it. The crossing enforces this by edges, because a reset of four sample
+it, unless its request first reached the sample side after that reset had
+ended. The crossing enforces this by edges, because a reset of four sample
 cycles can fall entirely between two register-clock edges (section 4.6).
 The register side answers early with an error only on evidence that the
 sample side will also refuse the access. The outcome at each point of a
